@@ -4,7 +4,9 @@ STAMPS := $(BUILD)/stamps
 KIT_DIR ?= build/kit
 NUM_THREADS ?= 4
 ETYPE_ENTRIES ?=
-OUTLINE ?=
+# The die outline in um, fixed at RTL freeze so that the bump sites of the
+# power sources stay where the grid analysis and sign-off expect them.
+OUTLINE ?= 221.238 138.240
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -17,7 +19,7 @@ LIBRARY := flow/lib/flow.tcl
 SETUP := flow/vlt/setup.tcl $(LIBRARY) $(KIT_DIR)/lib/SS.list
 SDC := constraints/vlt_func.sdc
 
-.PHONY: all kit synth floorplan ir gpl place cts route finish check-floorplan test-check-floorplan test-check-supplies ci clean
+.PHONY: all kit synth floorplan ir gpl place cts route finish reports signoff check-floorplan test-check-floorplan test-check-supplies ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -88,7 +90,7 @@ $(BUILD)/3_1_gpl.odb: $(STAMPS)/gpl
 	  || { tail -20 $(BUILD)/logs/3_1_gpl.log; exit 1; }
 
 $(STAMPS)/place: FORCE | $(BUILD)/3_1_gpl.odb
-	$(call stamp,$(BUILD)/3_1_gpl.odb $(SETUP) $(SDC) flow/vlt/place.tcl flow/lib/layout_image.py,)
+	$(call stamp,$(BUILD)/3_1_gpl.odb $(SETUP) $(SDC) flow/vlt/place.tcl flow/scan/stitch.tcl flow/lib/layout_image.py,)
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	PLACE_STEP=detail SDC=$(SDC) $(OPENROAD) flow/vlt/place.tcl > $(BUILD)/logs/3_place.log 2>&1 \
@@ -126,6 +128,26 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb
 
+# REPORTS
+# Clock latencies and skew, hold buffers, utilization and the share of each
+# threshold flavour, read from the final database.
+reports: $(BUILD)/6_final.odb
+	REPORT_DATABASE=$< $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/clock_report.log; exit 1; }
+	REPORT_DATABASE=$< $(OPENROAD) scripts/area_report.tcl > $(BUILD)/logs/area_report.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/area_report.log; exit 1; }
+	@cat $(BUILD)/reports/clock_report.rpt $(BUILD)/reports/area_report.rpt
+
+# SIGN-OFF
+# Every stage to GDS, the own reports and gate-level simulations, then the
+# whole sign-off run. Its verdict is the last line.
+SIGNOFF_OUT ?= build/signoff/vlt
+SIGNOFF_JOBS ?= 8
+
+signoff: reports
+	$(MAKE) scan-sim reset-sim
+	signoff run signoff/vlt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
 # FLOORPLAN CHECK
 # CI runs it on the globally placed database. CHECK_DATABASE names another.
 CHECK_DATABASE ?= $(BUILD)/3_1_gpl.odb
@@ -161,6 +183,14 @@ test-check-supplies: $(CHECK_DATABASE)
 # sign-off, and the floorplan check with its negative case.
 ci:
 	NUM_THREADS=$(NUM_THREADS) bash scripts/ci.sh
+
+# The stage databases come with the chain file and the final netlist.
+$(BUILD)/scan_chains.txt: $(BUILD)/3_place.odb
+	@test -f $@
+$(BUILD)/6_final.v: $(BUILD)/6_final.odb
+	@test -f $@
+
+include scripts/gate.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -40,8 +40,12 @@ the core logic takes its reset values from the fifth rising edge of
 second flop already tells the slave that a core reset has begun, so the slave
 closes the AXI port before the core logic enters reset. We call the cycles in
 which a domain's logic is held in reset the domain's reset. Each reset must be
-held low across at least four rising edges of its own running clock. With
-``scan_mode`` high the synchronizers are bypassed and the pins act directly.
+held low across at least four rising edges of its own running clock. At
+power-up both resets must be asserted, and the csr reset must have begun
+before ``core_rst_n`` rises. A core that leaves reset while the slave is still
+unknown can take an unknown command from it, and a later csr reset alone does
+not clear that. With ``scan_mode`` high the synchronizers are bypassed and the
+pins act directly.
 
 The two clocks are synchronous, so every transfer between the domains is timed
 by STA and needs no synchronizer. The core side never acts on a ``csr_clk``

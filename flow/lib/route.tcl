@@ -117,3 +117,17 @@ proc flow::clock_buffers {} {
   }
   return $count
 }
+
+# SHIFT HOLD
+# The functional SDC holds scan_en at 0, so the chains' paths from one
+# flop's QN to the next one's SI are untimed there. For this pass scan_en is
+# held at 1, which blocks the functional data inputs and times the scan
+# inputs at the functional clocks, and hold is repaired on them. Setup on
+# those paths has most of a cycle to spare, so it needs no margin here.
+# scan_en goes back to 0 afterwards. Returns the buffers added.
+proc flow::repair_shift_hold {hold_margin} {
+  set_case_analysis 1 [get_ports scan_en]
+  set added [flow::repair_hold $hold_margin 0]
+  set_case_analysis 0 [get_ports scan_en]
+  return $added
+}

@@ -47,15 +47,16 @@ estimate_parasitics -placement
 # no hold buffers, and the flight stages into them and the counter write
 # absorb the setup time that this costs. The upper levels of the register
 # tree stand near the die centre and arrive too late, so each macro gets a
-# branch of its own from the core_clk port: repeaters at most 100 um apart
-# on the straight line to its clock pins, the last one at the pins, then
-# buffers after the first repeater until the branch arrives on time. One
-# root buffer at the port feeds the branches, so that they do not load the
-# port ahead of the register tree.
+# branch of its own from the core_clk port: a head buffer at the port, then
+# repeaters at most 50 um apart on the straight line to its clock pins, the
+# last one at the pins, and pads after the head until the branch arrives on
+# time. One root buffer at the port feeds the heads, so that the branches
+# do not load the port ahead of the register tree, and the heads stay next
+# to it, so that its own net stays short.
 set macro_lead 60.0
 set branch_cell BUFx12_ASAP7_75t_L
 set pad_cell BUFx4_ASAP7_75t_L
-set spacing 100.0
+set spacing 50.0
 lassign [flow::box_um [[$block findBTerm core_clk] getBBox]] root_x root_y
 
 # A repeater that would land on a macro or its halo moves just past the
@@ -110,13 +111,13 @@ dict for {macro iterms} $macro_pins {
   set length [expr {abs($end_x - $root_x) + abs($pin_y - $root_y)}]
   set stages [expr {max(1, int(ceil($length / $spacing)))}]
   set input $root_net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
+  for {set stage 0} {$stage <= $stages} {incr stage} {
     set output [odb::dbNet_create $block macro_clock_${index}_$stage]
     $output setSigType CLOCK
     lassign [clear_of_macros [expr {$root_x + ($end_x - $root_x) * $stage / $stages}] \
       [expr {$root_y + ($pin_y - $root_y) * $stage / $stages}]] x y
     set buffer [place_buffer macro_clock_${index}_$stage $branch_cell $x $y $input $output]
-    if {$stage == 1} {
+    if {$stage == 0} {
       dict set heads $macro $buffer
     }
     set input $output
@@ -142,8 +143,8 @@ proc macro_arrival {macro corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Pads go right after the first repeater of a branch. One pad on every early
-# branch measures the step, the rest are then counted from it.
+# Pads go right after the head of a branch. One pad on every early branch
+# measures the step, the rest are then counted from it.
 proc pad_branch {macro count} {
   global heads pad_cell
   set head [dict get $heads $macro]
@@ -224,29 +225,36 @@ while {$gap > $step / 2} {
 puts [format "clock balance: %d delay buffers after %s, %.1f ps apart at ff" $delay_count $early $gap]
 
 # REPAIR
-# Setup is repaired to 30 ps, which the late kit release (10% more wire
-# capacitance) will need, and hold to 10 ps. Sign-off times the block flat
-# with extracted wires, where hold came out a few ps worse than here.
+# The SDC is read once more, so that the port budgets count from the mean
+# arrival of the finished trees. Setup is repaired to 30 ps, which the late
+# kit release (10% more wire capacitance) will need, and hold to 10 ps.
+# Sign-off times the block flat with extracted wires, where hold came out a
+# few ps worse than here.
+source $func_sdc
+estimate_parasitics -placement
 set setup_margin 30
 set hold_margin 10
 
 set hold_census [dict create]
 foreach end [find_timing_paths -path_delay min -scenes ff -slack_max 0 -group_path_count 100000 \
     -endpoint_path_count 1] {
+  set start [[[$end path] start_path] pin]
+  set from [expr {[$start is_top_level_port] ? "input port" : "register"}]
   set launch [lindex [[[$end path] start_path] tag] 3]
   set capture [get_name [$end target_clk]]
   if {[$end is_output_delay]} {
-    set kind output
+    set to "output port"
   } elseif {[[[sta::sta_to_db_inst [[$end pin] instance]] getMaster] isBlock]} {
-    set kind macro
+    set to macro
   } else {
-    set kind register
+    set to register
   }
-  dict incr hold_census "$kind $launch to $capture"
+  dict incr hold_census "$from ($launch) to $to ($capture)"
 }
 
 repair_timing -setup -setup_margin $setup_margin -verbose
 set hold_buffers [flow::repair_hold $hold_margin $setup_margin]
+set shift_hold_buffers [flow::repair_shift_hold $hold_margin]
 
 detailed_placement
 check_placement
@@ -288,7 +296,7 @@ flow::report 4_cts_clock.rpt {
   dict for {kind count} $hold_census {
     puts "  $kind: $count"
   }
-  puts "hold buffers: $hold_buffers"
+  puts "hold buffers: $hold_buffers functional, $shift_hold_buffers on the scan chains"
 }
 
 flow::write_stage $build/4_cts.odb

@@ -27,6 +27,13 @@ if {$step eq "global"} {
   exit
 }
 
+# SCAN CHAINS
+# The scan flops are stitched by location once they have their global
+# positions, before repair buffers the chains' nets and legalization fixes
+# the rows. The chain file lists every chain for the shift simulation.
+set ::env(SCAN_CHAINS) $build/scan_chains.txt
+source flow/scan/stitch.tcl
+
 # REPAIR AND LEGALIZATION
 # The functional SDC holds scan_en at 0, which keeps repair_design off its net
 # of some 6,400 scan flops. The hold is lifted for the repair, so that the net

@@ -13,7 +13,6 @@ flow::require $func_sdc
 set ::clock_tree_built 1
 source $func_sdc
 
-set block [ord::get_db_block]
 set reports [file join $build reports]
 file mkdir $reports
 set started [clock seconds]
@@ -24,9 +23,9 @@ set started [clock seconds]
 # of the capacity left after the reserves below), and highest on M2 to M4,
 # where the cell pins' vias, the rails and the macro pins take tracks. The
 # reserve is largest on M2, so that crossings move up and the detailed
-# router finds room for pin access. The only overflow seen with 0.25 on
-# every upper layer was on M5 at the macro edges, where the via stacks onto
-# the macros' M4 straps leave a gcell no vertical track, so M5 to M7 keep a
+# router finds room for pin access. With 0.25 on M4 to M7 the only
+# overflow was on M5, in four gcells on the macro edges that the power
+# grid's via stacks leave with no free vertical track, so M5 to M7 keep a
 # small reserve.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
@@ -36,19 +35,25 @@ set_global_routing_layer_adjustment M5-M7 0.1
 
 # GLOBAL ROUTE
 # Overflow stops the run here, with the congestion map written, because a
-# detailed route on top of it would not finish clean.
-proc global_route_or_stop {report} {
-  global block build
-  if {[catch {global_route -congestion_report_file $report -verbose} message]} {
-    flow::write_stage $build/5_global_failed.odb
-    utl::error FLW 40 "global routing overflows ($message), congestion in $report"
-  }
+# detailed route on top of it would not finish clean. The router's table of
+# demand and overflow by layer goes to the report.
+pin_access
+set output ""
+set failed [catch {
+  tee -variable output {global_route -congestion_report_file $reports/5_congestion.rpt -verbose}
+} message]
+set overflow_table "no congestion table in the router's output"
+regexp {Final congestion report:\n(.*?\nTotal[^\n]*)} $output -> overflow_table
+if {$failed} {
+  flow::write_stage $build/5_global_failed.odb
+  puts $overflow_table
+  utl::error FLW 40 "global routing overflows ($message), congestion in $reports/5_congestion.rpt"
 }
 
-pin_access
-global_route_or_stop $reports/5_congestion.rpt
 estimate_parasitics -global_routing
 flow::report 5_global_route.rpt {
+  puts $overflow_table
+  puts ""
   puts "after global route, before repair"
   flow::timing_summary
 }
@@ -68,6 +73,7 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin -verbose
 set hold_buffers [flow::repair_hold $hold_margin $setup_margin]
+set shift_hold_buffers [flow::repair_shift_hold $hold_margin]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_timing.rpt
@@ -78,7 +84,7 @@ estimate_parasitics -global_routing
 flow::report 5_repair.rpt {
   puts "after global route and repair"
   flow::timing_summary
-  puts "hold buffers added here: $hold_buffers"
+  puts "hold buffers added here: $hold_buffers functional, $shift_hold_buffers on the scan chains"
 }
 set global_seconds [expr {[clock seconds] - $started}]
 
@@ -90,8 +96,11 @@ set violations [drt::detailed_route_num_drvs]
 # The kit has no antenna rules, so the check is expected to find nothing.
 check_antennas -report_file $reports/5_antenna.rpt
 
-flow::write_stage $build/5_route.odb
-write_def $build/5_route.def
+# A route that ends with violations is kept under another name, so that
+# make takes it for no stage database.
+set stage [expr {$violations > 0 ? "5_route_failed" : "5_route"}]
+flow::write_stage $build/$stage.odb
+write_def $build/$stage.def
 
 # ROUTED TIMING
 # Extraction drops the router's patches from the session, so it runs only
@@ -101,7 +110,7 @@ flow::report 5_route.rpt {
   puts "after detailed route, extracted"
   flow::timing_summary
   puts "router violations: $violations"
-  puts [format "global route and repair: %d s, detailed route: %d s" $global_seconds \
+  puts [format "global route and repair: %d s, detailed route and extraction: %d s" $global_seconds \
     [expr {[clock seconds] - $started - $global_seconds}]]
   report_checks -path_delay max -scenes ss -format full_clock_expanded -digits 1
   report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1
