@@ -190,6 +190,11 @@ $(BUILD)/scan_chains.txt: $(BUILD)/3_place.odb
 $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 	@test -f $@
 
+# CI simulates the placed netlist, which has the chains but no clock tree.
+$(BUILD)/3_place.v: $(BUILD)/3_place.odb
+	NETLIST_DATABASE=$< NETLIST_OUTPUT=$@ $(OPENROAD) scripts/write_netlist.tcl > $(BUILD)/logs/3_place_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/3_place_netlist.log; exit 1; }
+
 include scripts/gate.mk
 
 clean:

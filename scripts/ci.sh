@@ -51,6 +51,12 @@ step floorplan make check-floorplan NUM_THREADS="$threads"
 step floorplan-negative make test-check-floorplan NUM_THREADS="$threads"
 step supplies-negative make test-check-supplies NUM_THREADS="$threads"
 
+# SCAN AND RESET SIMULATION
+# On the placed netlist, which holds the stitched chains.
+step place make place build/vlt/3_place.v NUM_THREADS="$threads"
+step scan make scan-sim test-scan-sim NETLIST=build/vlt/3_place.v
+step reset make reset-sim test-reset-sim NETLIST=build/vlt/3_place.v
+
 wait "$function_job"
 record function "$(cat build/ci/function.rc 2>/dev/null || echo 1)" $((SECONDS - function_start))
 
