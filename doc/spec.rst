@@ -201,7 +201,10 @@ the ``core_clk`` flops in balanced lengths and chain 15 the ``csr_clk`` flops,
 so no chain changes clock. The six reset synchronizer flops stay out of the
 chains. Scan flops (``SDFHx*``, which have only a QN output) are swapped in by
 our own script after synthesis, before placement, and stitched by location
-after global placement.
+after global placement. With 7,639 scan flops the ``core_clk`` chains hold
+491 or 492 flops each and chain 15 holds 271. The hold on each chain's scan
+inputs is repaired by the flow together with the functional paths, because
+the scan flops' SI arcs are timed with ``scan_en`` held at 0 too.
 
 Floorplan
 ---------
@@ -353,3 +356,12 @@ Implementation
   database saved after each stage.
 - Scan replacement and stitching are our own odb scripts, because the
   flow's own scan insertion fails on ASAP7.
+- The block is one flat level with no hardened partition, so sign-off times
+  the whole layout at once and no timing view of a lower level is written.
+  The comparison of a partition's own timing against flat timing across the
+  hierarchy does not apply.
+- The kit's FF file of the RVT SIMPLE cells named for release 211120 is a
+  link to release 250407, which both the flow and sign-off read. Its XOR2
+  arcs are grouped unlike those of the SS file, so OpenROAD warns (STA-1111)
+  when both corners are loaded in one session. Sign-off times one corner at
+  a time and is not affected.

@@ -38,7 +38,7 @@ step() {
 # run beside the flow.
 function_start=$SECONDS
 (
-  signoff run signoff/vlt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8 \
+  signoff run signoff/vlt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "${FUNCTION_JOBS:-8}" \
     > build/ci/function.log 2>&1
   echo $? > build/ci/function.rc
 ) &

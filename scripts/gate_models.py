@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import pathlib
 import re
 import sys
@@ -7,7 +8,7 @@ import sys
 SUFFIXES = ("R", "L", "SL")
 
 parser = argparse.ArgumentParser(description="Write ASAP7 cell models for gate-level simulation in every Vt.")
-parser.add_argument("--kit", default="/opt/orfs/flow/platforms/asap7/verilog/stdcell")
+parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell"))
 parser.add_argument("--output", required=True)
 parser.add_argument("--clock-to-q", default="0.05", help="sequential output delay in ns")
 arguments = parser.parse_args()
