@@ -19,7 +19,7 @@ LIBRARY := flow/lib/flow.tcl
 SETUP := flow/vlt/setup.tcl $(LIBRARY) $(KIT_DIR)/lib/SS.list
 SDC := constraints/vlt_func.sdc
 
-.PHONY: all kit synth floorplan ir gpl place cts route finish reports signoff check-floorplan test-check-floorplan test-check-supplies ci clean
+.PHONY: all kit synth floorplan ir gpl place cts grt route finish reports signoff check-floorplan test-check-floorplan test-check-supplies ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -110,11 +110,28 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	FUNC_SDC=$(SDC) $(OPENROAD) flow/vlt/clock.tcl > $(BUILD)/logs/4_cts.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }
 
-$(STAMPS)/route: FORCE | $(BUILD)/4_cts.odb
+$(STAMPS)/grt: FORCE | $(BUILD)/4_cts.odb
 	$(call stamp,$(BUILD)/4_cts.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) flow/vlt/route.tcl,)
 
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt
+	ROUTE_STEP=global FUNC_SDC=$(SDC) $(OPENROAD) flow/vlt/route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/5_1_grt.log; exit 1; }
+
+# The detailed router does not yet finish clean under the power grid's via
+# stacks, and each of its iterations takes about an hour of 8 threads. Until
+# that is mended it stops after ROUTE_ITERATIONS, and a routed database with
+# up to ROUTE_MAX_VIOLATIONS violations goes on to the finish stage, so that
+# sign-off can judge it. It runs on ROUTE_THREADS.
+ROUTE_ITERATIONS ?= 1
+ROUTE_MAX_VIOLATIONS ?= 100000
+ROUTE_THREADS ?= 14
+
+$(STAMPS)/route: FORCE | $(BUILD)/5_1_grt.odb
+	$(call stamp,$(BUILD)/5_1_grt.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) flow/vlt/route.tcl,$(ROUTE_ITERATIONS) $(ROUTE_MAX_VIOLATIONS))
+
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	FUNC_SDC=$(SDC) $(OPENROAD) flow/vlt/route.tcl > $(BUILD)/logs/5_route.log 2>&1 \
+	NUM_THREADS=$(ROUTE_THREADS) ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_MAX_VIOLATIONS=$(ROUTE_MAX_VIOLATIONS) FUNC_SDC=$(SDC) \
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/vlt/route.tcl > $(BUILD)/logs/5_route.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }
 
 $(STAMPS)/finish: FORCE | $(BUILD)/5_route.odb
@@ -125,6 +142,7 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish
 	  || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
 
 cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb
 

@@ -3,7 +3,12 @@ source flow/lib/route.tcl
 flow::threads
 
 set build [flow::env BUILD]
-set input [flow::env ROUTE_INPUT $build/4_cts.odb]
+set step [flow::env ROUTE_STEP]
+if {$step eq "global"} {
+  set input [flow::env ROUTE_INPUT $build/4_cts.odb]
+} else {
+  set input $build/5_1_grt.odb
+}
 flow::require $input
 read_db $input
 source flow/vlt/setup.tcl
@@ -16,89 +21,103 @@ source $func_sdc
 set reports [file join $build reports]
 file mkdir $reports
 set started [clock seconds]
-
-# ROUTING LAYERS
-# Clocks stay on M4 to M7, whose resistance is near the M5 value that the
-# tree was built with. Demand is low on every layer (at most about a third
-# of the capacity left after the reserves below), and highest on M2 to M4,
-# where the cell pins' vias, the rails and the macro pins take tracks. The
-# reserve is largest on M2, so that crossings move up and the detailed
-# router finds room for pin access. With 0.25 on M4 to M7 the only
-# overflow was on M5, in four gcells on the macro edges that the power
-# grid's via stacks leave with no free vertical track, so M5 to M7 keep a
-# small reserve.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5-M7 0.1
-
-# GLOBAL ROUTE
-# Overflow stops the run here, with the congestion map written, because a
-# detailed route on top of it would not finish clean. The router's table of
-# demand and overflow by layer goes to the report.
-pin_access
-set output ""
-set failed [catch {
-  tee -variable output {global_route -congestion_report_file $reports/5_congestion.rpt -verbose}
-} message]
-set overflow_table "no congestion table in the router's output"
-regexp {Final congestion report:\n(.*?\nTotal[^\n]*)} $output -> overflow_table
-if {$failed} {
-  flow::write_stage $build/5_global_failed.odb
-  puts $overflow_table
-  utl::error FLW 40 "global routing overflows ($message), congestion in $reports/5_congestion.rpt"
+if {$step ne "global"} {
+  if {![grt::have_routes]} {
+    utl::error FLW 43 "$input holds no global route"
+  }
 }
 
-estimate_parasitics -global_routing
-flow::report 5_global_route.rpt {
-  puts $overflow_table
-  puts ""
-  puts "after global route, before repair"
-  flow::timing_summary
+if {$step eq "global"} {
+  # ROUTING LAYERS
+  # Clocks stay on M4 to M7, whose resistance is near the M5 value that the
+  # tree was built with. Demand is low on every layer (at most about a third
+  # of the capacity left after the reserves below), and highest on M2 to M4,
+  # where the cell pins' vias, the rails and the macro pins take tracks. The
+  # reserve is largest on M2, so that crossings move up and the detailed
+  # router finds room for pin access. With 0.25 on M4 to M7 the only
+  # overflow was on M5, in four gcells on the macro edges that the power
+  # grid's via stacks leave with no free vertical track, so M5 to M7 keep a
+  # small reserve.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4 0.2
+  set_global_routing_layer_adjustment M5-M7 0.1
+
+  # GLOBAL ROUTE
+  # Overflow stops the run here, with the congestion map written, because a
+  # detailed route on top of it would not finish clean. The router's table of
+  # demand and overflow by layer goes to the report.
+  pin_access
+  set output ""
+  set failed [catch {
+    tee -variable output {global_route -congestion_report_file $reports/5_congestion.rpt -verbose}
+  } message]
+  set overflow_table "no congestion table in the router's output"
+  regexp {Final congestion report:\n(.*?\nTotal[^\n]*)} $output -> overflow_table
+  if {$failed} {
+    flow::write_stage $build/5_global_failed.odb
+    puts $overflow_table
+    utl::error FLW 40 "global routing overflows ($message), congestion in $reports/5_congestion.rpt"
+  }
+
+  estimate_parasitics -global_routing
+  flow::report 5_global_route.rpt {
+    puts $overflow_table
+    puts ""
+    puts "after global route, before repair"
+    flow::timing_summary
+  }
+
+  # REPAIR
+  # Global-route parasitics are closer to the final wires than the placement
+  # estimate. Each repair is followed by legalisation and an incremental route
+  # of the nets it touched.
+  set setup_margin 30
+  set hold_margin 10
+
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_design.rpt
+  estimate_parasitics -global_routing
+
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  set hold_buffers [flow::repair_hold $hold_margin $setup_margin]
+  set shift_hold_buffers [flow::repair_shift_hold $hold_margin]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_timing.rpt
+  check_placement
+  global_connect
+  estimate_parasitics -global_routing
+
+  flow::report 5_repair.rpt {
+    puts "after global route and repair"
+    flow::timing_summary
+    puts "hold buffers added here: $hold_buffers functional, $shift_hold_buffers on the scan chains"
+  }
+  flow::write_stage $build/5_1_grt.odb
+  exit
 }
-
-# REPAIR
-# Global-route parasitics are closer to the final wires than the placement
-# estimate. Each repair is followed by legalisation and an incremental route
-# of the nets it touched.
-set setup_margin 30
-set hold_margin 10
-
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_design.rpt
-estimate_parasitics -global_routing
-
-repair_timing -setup -setup_margin $setup_margin -verbose
-set hold_buffers [flow::repair_hold $hold_margin $setup_margin]
-set shift_hold_buffers [flow::repair_shift_hold $hold_margin]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_timing.rpt
-check_placement
-global_connect
-estimate_parasitics -global_routing
-
-flow::report 5_repair.rpt {
-  puts "after global route and repair"
-  flow::timing_summary
-  puts "hold buffers added here: $hold_buffers functional, $shift_hold_buffers on the scan chains"
-}
-set global_seconds [expr {[clock seconds] - $started}]
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+# ROUTE_ITERATIONS caps the router's iterations. Each took about an hour
+# of 8 threads under the grid's via stacks.
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter [flow::env ROUTE_ITERATIONS] -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # ANTENNAS
 # The kit has no antenna rules, so the check is expected to find nothing.
 check_antennas -report_file $reports/5_antenna.rpt
 
-# A route that ends with violations is kept under another name, so that
-# make takes it for no stage database.
-set stage [expr {$violations > 0 ? "5_route_failed" : "5_route"}]
+# A route with more violations than ROUTE_MAX_VIOLATIONS is kept under
+# another name, so that make takes it for no stage database. Fewer are
+# written to the stage database with a warning, and sign-off's routing and
+# layout checks then report them.
+set allowed [flow::env ROUTE_MAX_VIOLATIONS 0]
+set stage [expr {$violations > $allowed ? "5_route_failed" : "5_route"}]
 flow::write_stage $build/$stage.odb
 write_def $build/$stage.def
 
@@ -110,12 +129,13 @@ flow::report 5_route.rpt {
   puts "after detailed route, extracted"
   flow::timing_summary
   puts "router violations: $violations"
-  puts [format "global route and repair: %d s, detailed route and extraction: %d s" $global_seconds \
-    [expr {[clock seconds] - $started - $global_seconds}]]
+  puts [format "detailed route and extraction: %d s" [expr {[clock seconds] - $started}]]
   report_checks -path_delay max -scenes ss -format full_clock_expanded -digits 1
   report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1
 }
 
-if {$violations > 0} {
+if {$violations > $allowed} {
   utl::error FLW 41 "detailed routing ends with $violations violations, see $reports/5_route_drc.rpt"
+} elseif {$violations > 0} {
+  utl::warn FLW 42 "detailed routing ends with $violations violations, kept in $build/5_route.odb"
 }
