@@ -111,10 +111,10 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	  || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }
 
 $(STAMPS)/grt: FORCE | $(BUILD)/4_cts.odb
-	$(call stamp,$(BUILD)/4_cts.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) flow/vlt/route.tcl,)
+	$(call stamp,$(BUILD)/4_cts.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) flow/vlt/global_route.tcl,)
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
-	ROUTE_STEP=global FUNC_SDC=$(SDC) $(OPENROAD) flow/vlt/route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 \
+	FUNC_SDC=$(SDC) $(OPENROAD) flow/vlt/global_route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/5_1_grt.log; exit 1; }
 
 # The detailed router does not yet finish clean under the power grid's via
@@ -130,7 +130,7 @@ $(STAMPS)/route: FORCE | $(BUILD)/5_1_grt.odb
 	$(call stamp,$(BUILD)/5_1_grt.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) flow/vlt/route.tcl,$(ROUTE_ITERATIONS) $(ROUTE_MAX_VIOLATIONS))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	NUM_THREADS=$(ROUTE_THREADS) ROUTE_STEP=detail ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_MAX_VIOLATIONS=$(ROUTE_MAX_VIOLATIONS) FUNC_SDC=$(SDC) \
+	NUM_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_MAX_VIOLATIONS=$(ROUTE_MAX_VIOLATIONS) FUNC_SDC=$(SDC) \
 	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/vlt/route.tcl > $(BUILD)/logs/5_route.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }
 
