@@ -119,9 +119,10 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 
 # The detailed router does not yet finish clean under the power grid's via
 # stacks, and each of its iterations takes about an hour of 8 threads. Until
-# that is mended it stops after ROUTE_ITERATIONS, and a routed database with
-# up to ROUTE_MAX_VIOLATIONS violations goes on to the finish stage, so that
-# sign-off can judge it. It runs on ROUTE_THREADS.
+# that is mended it stops at iteration ROUTE_ITERATIONS (counted from 0, so
+# 1 runs two), and a routed database with up to ROUTE_MAX_VIOLATIONS
+# violations goes on to the finish stage, so that sign-off can judge it. It
+# runs on ROUTE_THREADS.
 ROUTE_ITERATIONS ?= 1
 ROUTE_MAX_VIOLATIONS ?= 100000
 ROUTE_THREADS ?= 14

@@ -10,15 +10,35 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set block [ord::get_db_block]
 
 # FILL
-# Every row is filled, as the layout checks ask. The LVT filler and decap
-# cells are those of the platform, in the flavour of the flops.
+# Every row is filled, as the layout checks ask. The filler placer fills
+# next to each cell with a filler of the cell's own threshold implant, so
+# the filler and decap cells of all three flavours are offered.
 set fill_cells {}
-foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fill_cells ${name}_ASAP7_75t_L
+foreach flavour {L R SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
 }
 filler_placement $fill_cells
 check_placement
 global_connect
+
+# NET NAMES
+# The clock stage names each macro branch's buffers and their output nets
+# alike, and a Verilog reader refuses a net that shares a cell's name. Each
+# such net takes the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      utl::error FLW 80 "cannot rename net $name: ${name}_net exists"
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "finish: renamed $renamed nets that shared a cell's name"
 
 # DATABASE AND NETLIST
 # The netlist leaves out the cells that carry no logic.
