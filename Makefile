@@ -134,6 +134,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 	NUM_THREADS=$(ROUTE_THREADS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_MAX_VIOLATIONS=$(ROUTE_MAX_VIOLATIONS) FUNC_SDC=$(SDC) \
 	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/vlt/route.tcl > $(BUILD)/logs/5_route.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }
+	$(PYTHON) flow/lib/layout_image.py $(BUILD)/5_route.def $(BUILD)/reports/5_route.png
 
 $(STAMPS)/finish: FORCE | $(BUILD)/5_route.odb
 	$(call stamp,$(BUILD)/5_route.odb $(SETUP) $(ROUTE_LIBRARY) flow/vlt/finish.tcl,)

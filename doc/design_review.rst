@@ -93,7 +93,10 @@ First review
      - Write masks tied high. The macros are clocked about 60 ps ahead of the
        flops, which the flight stages absorb.
      - hold at the fast corner after the clock tree, with the hold buffer
-       count (not yet run)
+       count (run full-e32a: no macro input among the 1,625 endpoints with
+       negative hold slack before repair, with the macros 15 to 63 ps ahead
+       at FF; 4,141 hold buffers at the tree and 192 more after global
+       routing)
    * - R10
      - No driver was given for the clocks and resets, and shift mode gave the
        functional ports no budget.

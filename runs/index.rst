@@ -98,12 +98,26 @@ records beside this table give the cause and fix of each.
      - -
      - 2,413 hold buffers
      - first-clock-tree
+   * - full-e32a
+     - 3cf398c, finish from 8ed33de
+     - GDS and whole sign-off (SIGNOFF FAIL)
+     - -13.6 ps (sign-off, func SS)
+     - -13.6 ps
+     - -6.4 ps func FF, -54.8 ps shift SS
+     - 0
+     - 2,493 router, 26,248 deck markers
+     - 61.2% of 30,464 um2, 4,435 hold buffers
+     - first-full-pass
 
 CI on a clean clone
 -------------------
 
-``.ci/run`` on a fresh clone with an empty build folder passed every step at
-commits 8177146, dbefd30 (which added the supply check and its negative case),
+``make ci`` on a fresh clone with an empty build folder passed every step at
+commit 151df7b (``ci: 9 passed, 0 failed``, about 31 minutes with 3 flow
+threads and the function checks at 4 jobs beside them, while a routing run
+took 8 more cores; the new steps took 372 s for detailed placement, 120 s for
+the scan simulations and 70 s for the reset simulations). ``.ci/run`` on a
+fresh clone with an empty build folder passed every step at commits 8177146, dbefd30 (which added the supply check and its negative case),
 8cf0346 (which added coverage) and e7d0c01 (which added the clock tree,
 routing and finish targets, outside CI). At 8cf0346 (``ci: 6 passed, 0 failed``) the
 function checks (lock, design, bench, coverage, mutants) took 701 s beside the
