@@ -22,7 +22,10 @@ Resets
 - ``core_rst_n`` and ``csr_rst_n`` are active low and may be asserted and
   released at any time. Each must stay low across at least four rising edges
   of its running clock, because its synchronizer is made of plain flops.
-- Either reset may be applied alone. The core reset clears the pipeline and
+- At power-up both resets must be asserted, and the csr reset must have begun
+  before ``core_rst_n`` rises. A core that leaves reset beside an unknown
+  slave can take an unknown command from it.
+- After power-up either reset may be applied alone. The core reset clears the pipeline and
   the flop tables and re-initializes every SRAM, which takes 256 cycles. The
   csr reset clears only the AXI slave.
 - ``axi_bvalid`` and ``axi_rvalid`` fall up to two ``csr_clk`` edges after
