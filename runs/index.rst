@@ -112,8 +112,12 @@ records beside this table give the cause and fix of each.
 CI on a clean clone
 -------------------
 
-``make ci`` on a fresh clone with an empty build folder passed every step at
-commit 151df7b (``ci: 9 passed, 0 failed``, about 31 minutes with 3 flow
+``.ci/run`` on a fresh clone with an empty build folder passed all nine steps
+at commit 3dc2ad3 in about 21 minutes (``ci: 9 passed, 0 failed``: the flow
+through global placement 672 s, early sign-off 104 s, detailed placement
+281 s, scan simulations 94 s, reset simulations 65 s, and the function
+checks 1,237 s beside them). ``make ci`` on a fresh clone with an empty
+build folder passed every step at commit 151df7b (``ci: 9 passed, 0 failed``, about 31 minutes with 3 flow
 threads and the function checks at 4 jobs beside them, while a routing run
 took 8 more cores; the new steps took 372 s for detailed placement, 120 s for
 the scan simulations and 70 s for the reset simulations). ``.ci/run`` on a

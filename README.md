@@ -113,9 +113,8 @@ flow through global placement with the IR analysis of the grid, `signoff run
 --early` on the placed database, the floorplan check and the supply check
 with their negative cases, then detailed placement with the scan chains and
 both gate-level simulations with their negative cases on the placed netlist.
-It ends with a line that counts the steps passed and failed, and took about
-31 minutes on a clean clone at commit 151df7b with 3 flow threads beside the
-function checks.
+It ends with a line that counts the steps passed and failed. `.ci/run` on a
+clean clone of commit 3dc2ad3 passed all nine steps in about 21 minutes.
 
     make signoff
 
