@@ -71,9 +71,8 @@ Stages
      - 7,372
 
 The macros lead the flops' mean by 22 to 91 ps at SS and 15 to 63 ps at FF.
-The translation banks X0 and X1 lead by only 15 and 17 ps at FF, because
-their branches are the longest from the port. No macro input failed hold
-even so.
+The translation banks X0 and X1 lead by only 15 and 17 ps at FF, the least
+of all. No macro input failed hold even so.
 
 .. list-table:: Timing by stage (functional mode)
    :header-rows: 1
