@@ -14,10 +14,14 @@ read_sdc [flow::env SDC constraints/vlt_func.sdc]
 
 # GLOBAL PLACEMENT
 # The standard cells fill only about a third of the area left beside the
-# macros, so the target density sets how tightly they gather. 0.6 keeps the
-# pipeline stages short without crowding the channel mouths.
+# macros, so the target density sets how tightly they gather. At 0.6 the
+# central band packed to its target, and the detailed router's first
+# iteration left 12,572 violations, 46% of them end-of-line and recheck
+# markers on M2 at the cells' pins (run grid-g2). The placer now counts a
+# site of padding on each side of every cell, as the detailed placer keeps
+# it (setup.tcl), at a target of 0.55.
 if {$step eq "global"} {
-  global_placement -timing_driven -routability_driven -density 0.6
+  global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
   # Timing-driven placement keeps the buffers its virtual repair added, and
   # they come without supply connections.

@@ -64,3 +64,9 @@ set routing_layers M2-M7
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
   set_routing_layers -signal $routing_layers -clock $routing_layers
 }
+
+# PLACEMENT PADDING
+# Every detailed placement keeps one site free on each side of a cell, so
+# that neighbouring pins on M1 leave the router room for its M2 access
+# (see the global placement in place.tcl).
+set_placement_padding -global -left 1 -right 1
