@@ -157,11 +157,16 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 	  || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }
 	$(PYTHON) flow/lib/layout_image.py $(BUILD)/5_route.def $(BUILD)/reports/5_route.png
 
-$(STAMPS)/finish: FORCE | $(BUILD)/5_2_repair.odb
-	$(call stamp,$(BUILD)/5_2_repair.odb $(SETUP) $(ROUTE_LIBRARY) flow/vlt/finish.tcl flow/lib/stream.tcl,)
+# FINISH_FROM names the stage that the finish reads. The repair stage's
+# incremental route costs as much as a full route at this size, so a run can
+# finish the detailed route as it is with FINISH_FROM=5_route.
+FINISH_FROM ?= 5_2_repair
+
+$(STAMPS)/finish: FORCE | $(BUILD)/$(FINISH_FROM).odb
+	$(call stamp,$(BUILD)/$(FINISH_FROM).odb $(SETUP) $(ROUTE_LIBRARY) flow/vlt/finish.tcl flow/lib/stream.tcl,$(FINISH_FROM))
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish
-	FINISH_INPUT=$(BUILD)/5_2_repair.odb $(OPENROAD) flow/vlt/finish.tcl > $(BUILD)/logs/6_final.log 2>&1 \
+	FINISH_INPUT=$(BUILD)/$(FINISH_FROM).odb $(OPENROAD) flow/vlt/finish.tcl > $(BUILD)/logs/6_final.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
 
 cts: $(BUILD)/4_cts.odb
