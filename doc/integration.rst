@@ -266,3 +266,11 @@ from and what is closed and open. Before taking the views, integration should
 read the checks that touch it: ``slack`` and ``electrical`` (timing and buffers
 at the ports), ``ir`` (drop at the bump phase above), and ``drc``, ``lvs`` and
 ``routing`` (the GDS).
+
+The last whole run (run full-p1) left three items open, all on the block's
+own timing: hold at FF on 7 address inputs of one translation macro
+(-4.5 ps), shift-mode hold at ``csr_rst_n`` and the ``scan_in`` ports
+(-46.7 ps at SS), and the clock slew at one sink at TT (65.0 ps against
+60 ps). The shift-mode miss sits on the ports' own paths, so a top that
+drives ``scan_in`` or ``csr_rst_n`` later than the budget in the shift SDC
+sees less of it. Routing, LVS, DRC, IR, setup and the port buffers passed.

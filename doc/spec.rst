@@ -325,7 +325,9 @@ views takes 1.345 pJ on each edge, 2.69 pJ a cycle, which is 2.85 mW at
 943 ps, and every macro leaks 0.129 mW. Every other input pin takes 0.013 pJ
 a transition, which the table counts at one transition a cycle (1.02 mW,
 1.90 mW and 1.99 mW for the three kinds). The workload switches the data and
-address pins far less often, so sign-off's figure lies below the table's.
+address pins far less often, so sign-off's figure lies below the table's. On the bench workload
+sign-off counted 97.3 mW in the macros and 109.7 mW for the block (run
+full-p1).
 Every macro clock pin is clocked in every cycle, because none sits behind a
 clock gate (the floorplan check fails on one that does).
 

@@ -138,9 +138,33 @@ records beside this table give the cause and fix of each.
      - 999 router after the third iteration; deck before routing: none outside the stock classes
      - 39,688 cells, 1,719 hold buffers
      - grid-g2
+   * - full-p1
+     - 5439508, finished with FINISH_FROM=5_route (b99c3db)
+     - GDS and whole sign-off of the route without post-route repair
+     - +23.0 ps (sign-off, func SS)
+     - 0
+     - -4.5 ps func FF, -46.7 ps shift SS
+     - 0
+     - 0 router, deck: none outside the stock classes
+     - 60.3% of 30,464 um2, 1,818 hold buffers
+     - full-p1
+   * - route-probe
+     - 5439508
+     - first router iteration on 50 um windows, one suspect removed at a time
+     - -
+     - -
+     - -
+     - -
+     - rail stacks 24% of the CPU, M2 markers from the rows
+     - -
+     - route-probe
 
 CI on a clean clone
 -------------------
+
+``make ci`` on a fresh clone with an empty build folder passed all ten steps
+at commit 5439508 in 23 minutes (``ci: 10 passed, 0 failed``, 2 flow threads
+and 2 function jobs beside a 12-thread route).
 
 ``make ci`` on a fresh clone with an empty build folder passed all ten steps
 at commit 3631a8c in 26 minutes (``ci: 10 passed, 0 failed``, 3 flow threads

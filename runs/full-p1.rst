@@ -1,0 +1,136 @@
+Clean route and whole sign-off (run full-p1)
+============================================
+
+We took the frozen RTL from synthesis to GDS with the scripts of commit
+5439508 in build/vlt, at 8 threads for the stages and 12 for the detailed
+router, and ran the whole sign-off on the result. The run differs from run
+grid-g2 in the mended scan restitching and in placement: one site of padding
+on each side of every cell, in the global and the detailed placer, and a
+global target density of 0.55 instead of 0.6. The picture
+(runs/img/full-p1.png) shows cells and macros of the finished block, not
+wires.
+
+The repair stage did not finish. Its functional round ran an incremental
+route that took as long as a full one, so we stopped it and finished the
+detailed route as it was (``make finish FINISH_FROM=5_route``). The signed
+database is therefore the route without post-route repair.
+
+Stages
+------
+
+- Synthesis to global route took 36 minutes. The netlist from the tree on
+  passed sign-off's gate-level bench (``--only gatesim``, 22 of 22) and our
+  shift and reset simulations, so the restitching fix of commit 1d6c58c
+  holds.
+- Placement: setup with ideal clocks read -281.7 ps at SS (-220.5 ps in run
+  grid-g2) on the fanout chains of the placement limit, and TNS fell from
+  -67.8 ns to -27.7 ns. After the tree, setup at SS was +30.6 ps and hold at
+  FF +7.5 ps, with 1,629 hold buffers.
+- Global route: no overflow, M2 at 48.9% of its capacity. After repair, setup
+  at SS +28.5 ps and hold at FF +10.0 ps (estimate), 149 more hold buffers.
+
+Detailed route
+--------------
+
+The router ended clean after seven iterations, in 6,989 s on 12 threads
+(19.6 CPU hours, 22.7 GB at its peak).
+
+.. list-table:: Router iterations, run full-p1 against run grid-g2
+   :header-rows: 1
+
+   * - Iteration
+     - full-p1 violations
+     - full-p1 time
+     - grid-g2 violations
+     - grid-g2 time
+   * - 0
+     - 11,958
+     - 33.5 min
+     - 12,572
+     - 36.6 min
+   * - 1
+     - 1,477
+     - 41.3 min
+     - 1,575
+     - 58.3 min
+   * - 2
+     - 668
+     - 28.4 min
+     - 999
+     - 36 min
+   * - 3 to 6
+     - 9, 1, 1, 0
+     - 12.6 min
+     - not run
+     -
+
+The padding and the lower density took 5% off the first iteration's
+markers and 20% off its CPU time, far less than the issue's goal of a route
+well under an hour on 8 threads. ``scripts/drc_by_place.tcl`` sorted the
+markers of the second iteration by place::
+
+    class    markers   area     M1    M2    V2    M3    V3    M4    V4    M5    V5    M6    V6    M7
+    rows         750  38.0%     11   498     0    96    43    70    21     9     1     1     0     0
+    column       638  22.5%      5   217     0   183    26   140     5     6     0    47     0     9
+    macro         89  39.5%      0     0     0     0     0     8     0     1     4    62     2    12
+
+(column: within 0.15 um of a rail column's edge). The columns hold 43% of the
+markers on 22.5% of the die, mostly M3 and M4 spacing beside their stacks.
+The M2 markers lie in the rows at the cells' pins. Runs on cropped windows
+(runs/route-probe.rst) then split the cost by suspect.
+
+Post-route repair
+-----------------
+
+Extracted as sign-off extracts, the route read +23.0 ps of setup at SS and
+-4.5 ps of hold at FF in the functional mode. The functional round added 21
+cells (18 hold buffers) and took its estimate to +34.7 ps and +5.2 ps. Its
+incremental route then ran a whole first iteration over the block (33.2 min,
+794 violations, mostly M1 and M2 spacing) and began a second, so we stopped
+it for the landing. The shift round never ran.
+
+Sign-off
+--------
+
+``signoff run signoff/vlt.toml`` on build/vlt (after ``make finish
+FINISH_FROM=5_route``). The same database was first signed off physically
+in a scratch folder (``--only`` all but the function checks), with the same
+results. The README gives the verdict and the figures of the whole run.
+
+- Routing, LVS, IR and DRC pass. The deck judged 65 of 322 windows and found
+  nothing outside the stock classes. IR passes at the locked power, with the
+  supplies fed from the 117 VDD and 99 VSS bump points.
+- Setup passes in both modes and all corners, worst +23.0 ps at SS.
+- Hold fails by -4.5 ps at FF in the functional mode, on 7 address inputs of
+  translation way 1, and by -46.7 ps (SS) to -30.7 ps (FF) in shift mode on
+  ``csr_rst_n`` and the ``scan_in`` ports. Both are what the repair stage
+  was written for.
+- Clock slew fails at one sink at TT (65.0 ps against 60 ps). The leaf of
+  gated clock ``u_ingress.g_gate[3]`` serves 7 flops spread over 55 um.
+- Power 109.7 mW on the bench workload.
+
+.. list-table:: Own reports on the signed database
+   :header-rows: 1
+
+   * - Report
+     - Figure
+   * - cells
+     - 40,058 logic, 5,663 taps, 84,423 fill
+   * - utilization
+     - 60.3% of the core with macros, 34.1% beside the macros
+   * - threshold flavours
+     - LVT 94.8%, RVT 5.0%, SLVT 0.2% of the logic cells
+   * - hold buffers
+     - 1,818 (4,435 in run full-e32a), 899 of them on scan links
+   * - core_clk skew
+     - 75.6 ps SS, 45.0 ps FF over 7,372 registers
+   * - macro clock lead on the core_clk mean
+     - 19.6 to 48.9 ps SS
+
+Not run or not finished
+-----------------------
+
+- The repair stage's incremental routes (stopped), so post-route repair of
+  hold and of the one clock slew sink is still open.
+- The ECO for the kit update, the hand-off views and release 1.0 start from
+  a signed-off database, and none exists yet.

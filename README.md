@@ -11,36 +11,34 @@ cycles later. Software reaches every table through an AXI4-Lite port. The
 block is implemented flat on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C)
 with 18 SRAM macros.
 
-![Routed vlt](runs/img/full-e32a.png)
+![Routed vlt](runs/img/full-p1.png)
 
-*The routed block of run full-e32a, cells and macros without wires:
+*The finished block of run full-p1, cells and macros without wires:
 translation and MAC banks along the north edge, counters and membership
 along the south, the descriptor crossing west to east through the central
-band. The power grid that replaced that run's is drawn in
-runs/img/grid-g2.png.*
+band. The power grid is drawn in runs/img/grid-g2.png.*
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off ran on run full-e32a
-(runs/first-full-pass.rst), whose verdict was SIGNOFF FAIL with 22 checks
-passing and routing, lvs, drc, ir, slack and electrical failing. Each of
-those misses stands in signoff/pending with its figure from that run. Since
-then the power grid has been redesigned and reviewed (doc/design_review.rst,
-G1 to G5), and the flow gained port buffers, scan chains stitched by clock
-leaf, a router that runs to its end, and a post-route repair stage whose
-timing equals sign-off's on the same database. Two runs took the new grid
-into detailed routing (runs/grid-g1.rst at commit a5139b7, runs/grid-g2.rst
-at commit 1d92774). Neither router finished in this session: run grid-g2's
-router left 12,572 violations after its first iteration (37 minutes of 12
-threads), 1,575 after its second (58 minutes) and 999 after its third (36
-minutes), and was in its fourth at this landing. Both runs also carry a netlist bug of the clock stage, which
-sign-off's gate-level bench found and which is now mended: stitching the scan
-chains by clock leaf could move a buffer that also drives logic onto another
-flop. So no database of the new grid has been routed, repaired, filled or
-signed off yet. Sign-off of the new grid before routing (run grid-g2,
-``--only macros,grid,drc``) found none of the first grid's V8, M8, M7 and V6
-markers. The figures of sign-off below are otherwise those of run
-full-e32a, on the first grid.
+The block is **not signed off**. The last whole sign-off ran on run full-p1
+(runs/full-p1.rst), from the scripts of commit 5439508 through detailed
+routing and commit b99c3db for the finish. Its database is the clean
+detailed route without post-route repair (`make finish FINISH_FROM=5_route`),
+because the repair stage's incremental route costs as much as a full route
+and was stopped. The verdict was SIGNOFF FAIL on three items, each in
+signoff/pending:
+
+- hold at FF in the functional mode, -4.5 ps on 7 address inputs of one
+  translation macro;
+- hold in shift mode, -46.7 ps at SS on `csr_rst_n` and the `scan_in`
+  ports, which only the repair stage's shift round times on the shift SDC;
+- clock slew at one sink at TT, 65.0 ps against 60 ps, on the leaf of a
+  gated clock whose 7 flops spread over 55 um.
+
+Routing, LVS, DRC (nothing outside the stock classes), IR, setup in every
+mode and corner, electrical, power and the gate-level bench passed. The
+detailed route ends clean but takes about two hours of 12 threads, against
+the issue's goal of well under an hour on 8 (runs/route-probe.rst).
 
 RTL freeze is declared at commit 8177146: 35,675 cells after synthesis
 (33,444 logic cells, 2,211 buffers, 7,645 flops, 113 clock gates, 18 macros)
@@ -53,14 +51,15 @@ sources. No RTL changed in this session.
 |---|---|---|---|
 | Throughput | at least 1.06 G descriptors/s | 1.0604 | bench `test=workload` |
 | Latency | at most 12 cycles | 8 cycles, fixed | bench, every run |
-| Cell count | at most 72,000 (locked; about 48,000 in the requirements' estimate) | 35,675 after synthesis, 39,688 after the tree and global-route repair (with 1,719 hold buffers), without taps | grid-g2 |
-| Starting utilization | 56% | 55.9% at synthesis, 59% after placement | grid-g2 |
-| Outline | 1.6:1, at most 30,584 um2 | 221.238 x 138.240 um (30,584 um2), frozen | grid-g2 |
-| Static IR drop | 3% per rail | own analysis: 1.65% VDD and 1.41% VSS at the floorplan, 2.77% and 2.43% with the cells at their Liberty power after the tree; sign-off: 3.18% VDD on the first grid | grid-g2; full-e32a |
-| Setup and hold, both modes, SS, TT and FF | met | sign-off on the first grid: setup -13.6 ps func SS, hold -6.4 ps func FF and -54.8 ps shift SS; new flow: +29.2 ps setup SS and +9.3 ps hold FF at global route (estimate) | full-e32a; grid-g2 |
-| Routing | clean, router to its end | not finished: 12,572 violations after the first iteration, 1,575 after the second, 999 after the third | grid-g2 |
-| SLVT share | at most 32% of cells | 19 of 41,494 cells (0.05%) | full-e32a |
-| Power | own budget 167 mW (126.8 mW macros at their upper bound, 40 mW cells) | 160.6 mW on the bench workload with the earlier macro figures of the lock | full-e32a |
+| Cell count | at most 72,000 (locked; about 48,000 in the requirements' estimate) | 35,675 after synthesis, 40,058 placed and routed (with 1,818 hold buffers), without taps and fill | full-p1 |
+| Starting utilization | 56% | 55.9% at synthesis, 60.3% of the core routed (macros, taps and logic) | full-p1 |
+| Outline | 1.6:1, at most 30,584 um2 | 221.238 x 138.240 um (30,584 um2), frozen | full-p1 |
+| Static IR drop | 3% per rail | sign-off: 1.18% (8.3 mV); own analysis: 1.65% VDD and 1.41% VSS at the floorplan, 2.77% and 2.43% with the cells at their Liberty power after the tree | full-p1; grid-g2 |
+| Setup and hold, both modes, SS, TT and FF | met | setup met everywhere, worst +23.0 ps func SS; hold -4.5 ps func FF (7 endpoints), -46.7 ps shift SS (5 endpoints); no post-route repair | full-p1 |
+| Routing | clean, router to its end | clean after 7 iterations, 6,989 s on 12 threads; LVS clean; deck: nothing outside the stock classes | full-p1 |
+| Clock slew | at most 60 ps at a sink | 65.0 ps at one sink at TT, the others within | full-p1 |
+| SLVT share | at most 32% of cells | 82 of 40,058 cells (0.2%) | full-p1 |
+| Power | own budget 167 mW (126.8 mW macros at their upper bound, 40 mW cells) | 109.7 mW on the bench workload, 97.3 mW of it in the macros | full-p1 |
 | ECO | no banned cell, under 8% changed | scripts written (`make kit-eco`, scripts/eco.mk); not run on a signed-off database, since none exists | |
 
 ## What is closed and what is open
@@ -91,26 +90,23 @@ Closed:
 - Kit update (`make kit-eco`, `make check-kit-eco` with its negative test)
   and hand-off views (`make views`, `make check-views` with its negative
   test), both run on development copies.
+- Detailed routing of the new grid, clean to the router's end, and sign-off
+  of the routed block for routing, LVS, DRC, IR, setup, electrical, power
+  and the gate-level bench (run full-p1).
 
 Open:
 
-- Detailed routing does not finish within a session: each of the first two
-  iterations takes 37 to 65 minutes of 12 threads, with M2 end-of-line and
-  recheck markers the largest share. The cause is not found yet; the router
-  now writes its markers after each iteration so that they can be read by
-  place.
-- Every check of signoff/pending, from run full-e32a. The rows of the first
-  grid's V8, M8, M7 and V6 markers are gone, since sign-off's deck found none
-  of them on the new grid before routing; the others wait for a sign-off of
-  a routed database of the new grid.
-- A clean run from the floorplan with the mended scan stitching. Runs
-  grid-g1 and grid-g2 carry the netlist bug from their clock trees on.
-- The post-route repair stage (`make repair`) has run its repair on the
-  first pass's routed database (setup -13.6 to +31.8 ps, shift hold -54.8 to
-  +5.9 ps, by its own estimate), but its incremental routes have never run
-  on a clean route.
-- The ECO (`vlt_eco`), its sign-off, release 1.0 and the views of a signed-off
-  database.
+- Post-route repair. The repair stage's functional round fixes the 7 FF hold
+  endpoints by its estimate, but its incremental route reroutes the whole
+  block (33 minutes for the first iteration), so neither round has finished
+  on a clean route. Shift hold at `csr_rst_n` and the `scan_in` ports and
+  the one clock slew sink wait for it.
+- The router's pace: about two hours of 12 threads for a clean route. The
+  stacks from the rails to the M5 columns cost about a quarter of the
+  router's time in the dense rows, and the M2 markers at the cells' pins,
+  which do not come from the grid, most of the rest (runs/route-probe.rst).
+- The ECO (`vlt_eco`), its sign-off, release 1.0 and the views of a
+  signed-off database.
 
 ## Verification
 
@@ -147,22 +143,25 @@ on the placed database, the floorplan check with its three bad cases, the
 supply check and the grid analysis with a bad case each, then detailed
 placement with the scan chains and both gate-level simulations with their
 negative cases on the placed netlist. It ends with a line that counts the ten
-steps passed and failed. `make ci` on a clean clone of commit 3631a8c passed
-all ten steps in 26 minutes (3 flow threads and 3 function jobs, beside a
-12-thread route); the commits after it change only documents.
+steps passed and failed. `make ci` on a clean clone of commit 5439508 passed
+all ten steps in 23 minutes (2 flow threads and 2 function jobs, beside a
+12-thread route).
 
     make signoff
 
 builds every stage to GDS, writes the clock, area and hold-buffer reports,
 runs both gate-level simulations on the final netlist and then the whole
 sign-off run, whose verdict is its last line. From a clean checkout this
-takes several hours, most of it in the detailed router, and has not been run
-whole.
+takes several hours, most of it in the detailed router and the repair
+stage's incremental routes, and has not been run whole. Run full-p1 ran the
+stages one by one and finished from the detailed route (`make finish
+FINISH_FROM=5_route`), skipping the repair stage.
 
 Stage targets: `make synth`, `make floorplan` (with `make ir`, `make
 ir-shifted`, `make ir-placed` and `make grid-image`), `make gpl`, `make
-place`, `make cts`, `make grt`, `make route`, `make repair`, `make finish`,
-`make reports`. Each stage writes a database under build/vlt (`BLOCK=name`
+place`, `make cts`, `make grt`, `make route`, `make repair`, `make finish`
+(`FINISH_FROM=5_route` finishes the route without the repair stage), `make
+reports`. Each stage writes a database under build/vlt (`BLOCK=name`
 for build/name, and `signoff run ... -D build=build/name` to judge it) and is
 redone only when the content of its inputs changes. `NUM_THREADS` pins the
 thread count (4 by default), and `ROUTE_THREADS` that of the detailed router
