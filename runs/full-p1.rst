@@ -95,7 +95,11 @@ Sign-off
 ``signoff run signoff/vlt.toml`` on build/vlt (after ``make finish
 FINISH_FROM=5_route``). The same database was first signed off physically
 in a scratch folder (``--only`` all but the function checks), with the same
-results. The README gives the verdict and the figures of the whole run.
+results. The whole run took 14 minutes on 14 cores and ended::
+
+    SIGNOFF OPEN vlt (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures went to runs/signoff.csv (``--record``).
 
 - Routing, LVS, IR and DRC pass. The deck judged 65 of 322 windows and found
   nothing outside the stock classes. IR passes at the locked power, with the

@@ -25,8 +25,8 @@ The block is **not signed off**. The last whole sign-off ran on run full-p1
 routing and commit b99c3db for the finish. Its database is the clean
 detailed route without post-route repair (`make finish FINISH_FROM=5_route`),
 because the repair stage's incremental route costs as much as a full route
-and was stopped. The verdict was SIGNOFF FAIL on three items, each in
-signoff/pending:
+and was stopped. The verdict was `SIGNOFF OPEN vlt (not signed off): 26
+passed; open: slack, clocks`, with three items open, each in signoff/pending:
 
 - hold at FF in the functional mode, -4.5 ps on 7 address inputs of one
   translation macro;
