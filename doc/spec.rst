@@ -282,7 +282,10 @@ tree, which the extracted tree undercuts (207 ps of insertion at SS against
 macro inputs still met hold at every corner in sign-off, with no hold buffer
 on a macro input before repair, so the lead is a margin rather than a need:
 the plan's purpose holds at the smaller lead, and its figure of about 60 ps
-is not reached.
+is not reached. In run full-p1 the extracted lead was 19.6 to 48.9 ps at SS
+(12 to 31 ps at FF), and X0 and X1 had the least. Sign-off then found 7
+address inputs of X1 short of hold by up to 4.5 ps at FF, so at this lead
+the macro inputs do need the post-route hold repair.
 
 After the tree, each scan chain is stitched again so that its flops are
 grouped by the clock buffer that drives them. A chain then changes leaf

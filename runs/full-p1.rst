@@ -130,6 +130,8 @@ Its figures went to runs/signoff.csv (``--record``).
      - 75.6 ps SS, 45.0 ps FF over 7,372 registers
    * - macro clock lead on the core_clk mean
      - 19.6 to 48.9 ps SS
+   * - shift and reset simulations (own, final netlist)
+     - 16 of 16 chains pass; no control output unknown after both resets together or after the csr reset alone
 
 Not run or not finished
 -----------------------
