@@ -4,6 +4,7 @@
 # round ends with an incremental route, and the next one reads a new
 # extraction. The repaired database is then timed in both modes.
 EXTRACT_LIBRARY := flow/lib/extract.tcl $(ROUTE_LIBRARY)
+REPAIR_LIBRARY := flow/lib/changed_route.tcl
 REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 define extract
@@ -20,7 +21,7 @@ $(BUILD)/5_route.spef: $(STAMPS)/extract_route
 
 # FUNCTIONAL ROUND
 $(STAMPS)/repair_func: FORCE | $(BUILD)/5_route.spef
-	$(call stamp,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SETUP) constraints/vlt_func.sdc $(EXTRACT_LIBRARY) flow/vlt/repair.tcl,)
+	$(call stamp,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SETUP) constraints/vlt_func.sdc $(EXTRACT_LIBRARY) $(REPAIR_LIBRARY) flow/vlt/repair.tcl,)
 
 $(BUILD)/5_2_1_func.odb: $(STAMPS)/repair_func
 	REPAIR_MODE=func REPAIR_INPUT=$(BUILD)/5_route.odb REPAIR_SPEF=$(BUILD)/5_route.spef REPAIR_OUTPUT=$@ \
@@ -35,7 +36,7 @@ $(BUILD)/5_2_1_func.spef: $(STAMPS)/extract_func
 
 # SHIFT ROUND
 $(STAMPS)/repair_shift: FORCE | $(BUILD)/5_2_1_func.spef
-	$(call stamp,$(BUILD)/5_2_1_func.odb $(BUILD)/5_2_1_func.spef $(SETUP) constraints/vlt_shift.sdc $(EXTRACT_LIBRARY) flow/vlt/repair.tcl,)
+	$(call stamp,$(BUILD)/5_2_1_func.odb $(BUILD)/5_2_1_func.spef $(SETUP) constraints/vlt_shift.sdc $(EXTRACT_LIBRARY) $(REPAIR_LIBRARY) flow/vlt/repair.tcl,)
 
 $(BUILD)/5_2_repair.odb: $(STAMPS)/repair_shift
 	REPAIR_MODE=shift REPAIR_INPUT=$(BUILD)/5_2_1_func.odb REPAIR_SPEF=$(BUILD)/5_2_1_func.spef REPAIR_OUTPUT=$@ \

@@ -1,6 +1,7 @@
 source flow/lib/flow.tcl
 source flow/lib/route.tcl
 source flow/lib/extract.tcl
+source flow/lib/changed_route.tcl
 flow::threads
 
 set build [flow::env BUILD]
@@ -206,8 +207,7 @@ if {[dict size $touched] > 0} {
   if {[info exists ::env(REPAIR_ROUTE_ITERATIONS)]} {
     lappend route_options -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS)
   }
-  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$route_options
-  set violations [drt::detailed_route_num_drvs]
+  set violations [flow::route_changed_nets $reports/${stage}_drc.rpt {*}$route_options]
 }
 
 append_report $report {
