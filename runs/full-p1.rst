@@ -10,10 +10,12 @@ global target density of 0.55 instead of 0.6. The picture
 (runs/img/full-p1.png) shows cells and macros of the finished block, not
 wires.
 
-The repair stage did not finish. Its functional round ran an incremental
-route that took as long as a full one, so we stopped it and finished the
-detailed route as it was (``make finish FINISH_FROM=5_route``). The signed
-database is therefore the route without post-route repair.
+The repair stage's first incremental route ran as long as a full route, so
+we first finished and signed off the route without repair (``make finish
+FINISH_FROM=5_route``). Commit dfbf7b0 then routed only the changed nets in
+the repair stage, and ``make repair`` and ``make finish`` with the scripts of
+that commit gave the database that the build now makes and that was signed
+off last.
 
 Stages
 ------
@@ -84,13 +86,45 @@ Post-route repair
 
 Extracted as sign-off extracts, the route read +23.0 ps of setup at SS and
 -4.5 ps of hold at FF in the functional mode. The functional round added 21
-cells (18 hold buffers) and took its estimate to +34.7 ps and +5.2 ps. Its
-incremental route then ran a whole first iteration over the block (33.2 min,
+cells (18 hold buffers). Its first incremental route, with the router as the
+route stage calls it, ran a whole first iteration over the block (33.2 min,
 794 violations, mostly M1 and M2 spacing) and began a second, so we stopped
-it for the landing. The shift round never ran.
+it.
 
-Sign-off
---------
+Commit dfbf7b0 routes only the changed nets (``flow/lib/changed_route.tcl``).
+Every net that keeps its wire is copied shape for shape into special
+wiring, its wire is detached, its guides are kept aside and its instance
+pins are disconnected, so that the router sees it as fixed metal. After the
+route each held net gets its wire, guides and pins back. Two earlier forms
+crashed: with the pins left on the special nets the router stopped while
+writing their access points (``dbITerm::setAccessPoint``), and with the ports
+disconnected too it stopped reading them (``processBTermsAboveTopLayer``).
+
+.. list-table:: Repair rounds with the changed nets routed alone
+   :header-rows: 1
+
+   * - Round
+     - Cells added
+     - Router
+     - Time
+     - Extracted afterwards (flow)
+   * - functional
+     - 21 (18 hold buffers)
+     - 32, 5, 3, 0 violations
+     - 455 s
+     - setup +25.8 ps SS, hold +5.2 ps FF
+   * - shift
+     - 5 hold buffers, one at each failing port
+     - 0 violations
+     - 149 s
+     - hold +7.2 ps SS, +5.2 ps FF
+
+The router did not check the held metal against itself, so the held nets'
+integrity rests on sign-off's routing, LVS and DRC checks of the finished
+database, below.
+
+Sign-off of the route without repair
+------------------------------------
 
 ``signoff run signoff/vlt.toml`` on build/vlt (after ``make finish
 FINISH_FROM=5_route``). The same database was first signed off physically
@@ -133,10 +167,34 @@ Its figures went to runs/signoff.csv (``--record``).
    * - shift and reset simulations (own, final netlist)
      - 16 of 16 chains pass; no control output unknown after both resets together or after the csr reset alone
 
+Sign-off of the repaired database
+---------------------------------
+
+``signoff run signoff/vlt.toml --record`` on build/vlt after ``make repair``
+and ``make finish`` (commit dfbf7b0) took 21 minutes on 11 cores and ended::
+
+    SIGNOFF FAIL vlt (not signed off): 25 passed; failed: routing, drc; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- Slack passes in both modes at every corner, and sign-off's figures equal
+  the flow's extracted ones: setup +25.8 ps at SS, hold +5.2 ps at FF in
+  both modes, +7.2 ps at SS in shift mode.
+- Routing fails on 7 router rules and DRC on 2 M3 corner-to-corner markers,
+  all where the repair's new routes meet held wires: M3 corner spacing at
+  (7.08, 73.56) and (10.00, 80.04) um and at the ``scan_in[13]`` hold buffer,
+  and M4 end-of-line rules between ``scan_in[3]`` and a macro clock net. The
+  router reported no violation, so it does not apply these rules against
+  special wiring as it does against routed nets. A check of the restored
+  database (the router's own ``check_drc``), with the nets it names
+  rerouted, is the next step. Both now stand in signoff/pending.
+- Clock slew is unchanged (65.0 ps at TT at one sink).
+- LVS, IR (1.18%), power (109.7 mW), electrical, gatesim, bench and mutants
+  pass. Our shift and reset simulations pass on the repaired netlist, and
+  the block holds 1,841 hold buffers.
+
 Not run or not finished
 -----------------------
 
-- The repair stage's incremental routes (stopped), so post-route repair of
-  hold and of the one clock slew sink is still open.
+- The check and reroute of the 7 router markers of the repair, and the
+  clock slew sink.
 - The ECO for the kit update, the hand-off views and release 1.0 start from
   a signed-off database, and none exists yet.

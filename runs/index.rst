@@ -148,6 +148,16 @@ records beside this table give the cause and fix of each.
      - 0 router, deck: none outside the stock classes
      - 60.3% of 30,464 um2, 1,818 hold buffers
      - full-p1
+   * - full-p1 repaired
+     - dfbf7b0 (repair and finish)
+     - post-route repair with the changed nets routed alone, whole sign-off (SIGNOFF FAIL)
+     - +25.8 ps (sign-off, func SS)
+     - 0
+     - +5.2 ps func FF, +7.2 ps shift SS
+     - 0
+     - 7 router rules and 2 M3.S.6 markers at the repair's routes
+     - 40,084 cells, 1,841 hold buffers
+     - full-p1
    * - route-probe
      - 5439508
      - first router iteration on 50 um windows, one suspect removed at a time

@@ -21,24 +21,25 @@ band. The power grid is drawn in runs/img/grid-g2.png.*
 ## Status
 
 The block is **not signed off**. The last whole sign-off ran on run full-p1
-(runs/full-p1.rst), from the scripts of commit 5439508 through detailed
-routing and commit b99c3db for the finish. Its database is the clean
-detailed route without post-route repair (`make finish FINISH_FROM=5_route`),
-because the repair stage's incremental route costs as much as a full route
-and was stopped. The verdict was `SIGNOFF OPEN vlt (not signed off): 26
-passed; open: slack, clocks`, with three items open, each in signoff/pending:
+(runs/full-p1.rst): the frozen RTL through detailed routing with the
+scripts of commit 5439508, then post-route repair and finish with those of
+commit dfbf7b0, as `make` now builds it. Its verdict was `SIGNOFF FAIL vlt
+(not signed off): 25 passed; failed: routing, drc; open: clocks`.
 
-- hold at FF in the functional mode, -4.5 ps on 7 address inputs of one
-  translation macro;
-- hold in shift mode, -46.7 ps at SS on `csr_rst_n` and the `scan_in`
-  ports, which only the repair stage's shift round times on the shift SDC;
-- clock slew at one sink at TT, 65.0 ps against 60 ps, on the leaf of a
+- Slack passes in both modes at SS, TT and FF (setup +25.8 ps, hold +5.2 ps),
+  and so do LVS, IR, electrical, power and the gate-level bench.
+- The repair stage now routes only the nets it changed, against the others
+  held as special wiring, in minutes instead of hours. The router missed 7
+  rule violations where the new routes meet held wires (M3 corner spacing,
+  M4 end-of-line), which sign-off's routing check and deck found. They stand
+  in signoff/pending, and the fix is still open.
+- Clock slew at one sink is 65.0 ps at TT against 60 ps, on the leaf of a
   gated clock whose 7 flops spread over 55 um.
 
-Routing, LVS, DRC (nothing outside the stock classes), IR, setup in every
-mode and corner, electrical, power and the gate-level bench passed. The
-detailed route ends clean but takes about two hours of 12 threads, against
-the issue's goal of well under an hour on 8 (runs/route-probe.rst).
+Before the repair, the same route signed off `SIGNOFF OPEN` with 26 checks
+passing and slack and clocks open (hold -4.5 ps func FF, -46.7 ps shift SS).
+The detailed route ends clean but takes about two hours of 12 threads,
+against the goal of well under an hour on 8 (runs/route-probe.rst).
 
 RTL freeze is declared at commit 8177146: 35,675 cells after synthesis
 (33,444 logic cells, 2,211 buffers, 7,645 flops, 113 clock gates, 18 macros)
@@ -51,14 +52,14 @@ sources. No RTL changed in this session.
 |---|---|---|---|
 | Throughput | at least 1.06 G descriptors/s | 1.0604 | bench `test=workload` |
 | Latency | at most 12 cycles | 8 cycles, fixed | bench, every run |
-| Cell count | at most 72,000 (locked; about 48,000 in the requirements' estimate) | 35,675 after synthesis, 40,058 placed and routed (with 1,818 hold buffers), without taps and fill | full-p1 |
+| Cell count | at most 72,000 (locked; about 48,000 in the requirements' estimate) | 35,675 after synthesis, 40,084 placed and routed (with 1,841 hold buffers), without taps and fill | full-p1 |
 | Starting utilization | 56% | 55.9% at synthesis, 60.3% of the core routed (macros, taps and logic) | full-p1 |
 | Outline | 1.6:1, at most 30,584 um2 | 221.238 x 138.240 um (30,584 um2), frozen | full-p1 |
 | Static IR drop | 3% per rail | sign-off: 1.18% (8.3 mV); own analysis: 1.65% VDD and 1.41% VSS at the floorplan, 2.77% and 2.43% with the cells at their Liberty power after the tree | full-p1; grid-g2 |
-| Setup and hold, both modes, SS, TT and FF | met | setup met everywhere, worst +23.0 ps func SS; hold -4.5 ps func FF (7 endpoints), -46.7 ps shift SS (5 endpoints); no post-route repair | full-p1 |
-| Routing | clean, router to its end | clean after 7 iterations, 6,989 s on 12 threads; LVS clean; deck: nothing outside the stock classes | full-p1 |
+| Setup and hold, both modes, SS, TT and FF | met | met: setup +25.8 ps func SS, hold +5.2 ps at FF in both modes, +7.2 ps shift SS | full-p1 |
+| Routing | clean, router to its end | the route was clean after 7 iterations (6,989 s on 12 threads); after repair 7 router-rule markers and 2 M3.S.6 deck markers at the repair's routes; LVS clean | full-p1 |
 | Clock slew | at most 60 ps at a sink | 65.0 ps at one sink at TT, the others within | full-p1 |
-| SLVT share | at most 32% of cells | 82 of 40,058 cells (0.2%) | full-p1 |
+| SLVT share | at most 32% of cells | 82 of 40,058 cells (0.2%), before repair | full-p1 |
 | Power | own budget 167 mW (126.8 mW macros at their upper bound, 40 mW cells) | 109.7 mW on the bench workload, 97.3 mW of it in the macros | full-p1 |
 | ECO | no banned cell, under 8% changed | scripts written (`make kit-eco`, scripts/eco.mk); not run on a signed-off database, since none exists | |
 
@@ -93,14 +94,17 @@ Closed:
 - Detailed routing of the new grid, clean to the router's end, and sign-off
   of the routed block for routing, LVS, DRC, IR, setup, electrical, power
   and the gate-level bench (run full-p1).
+- Post-route repair of hold and shift hold, timed on extracted parasitics,
+  whose extracted slack equals sign-off's in the four figures compared
+  (setup at SS, hold at FF in both modes, shift hold at SS; run full-p1).
 
 Open:
 
-- Post-route repair. The repair stage's functional round fixes the 7 FF hold
-  endpoints by its estimate, but its incremental route reroutes the whole
-  block (33 minutes for the first iteration), so neither round has finished
-  on a clean route. Shift hold at `csr_rst_n` and the `scan_in` ports and
-  the one clock slew sink wait for it.
+- The 7 router-rule markers and 2 deck markers that the repair stage's
+  route of the changed nets left beside held wires. A check of the restored
+  database with the router's own `check_drc`, and a reroute of the nets it
+  names, is the next step.
+- The clock slew sink above.
 - The router's pace: about two hours of 12 threads for a clean route. The
   stacks from the rails to the M5 columns cost about a quarter of the
   router's time in the dense rows, and the M2 markers at the cells' pins,
@@ -152,10 +156,9 @@ all ten steps in 23 minutes (2 flow threads and 2 function jobs, beside a
 builds every stage to GDS, writes the clock, area and hold-buffer reports,
 runs both gate-level simulations on the final netlist and then the whole
 sign-off run, whose verdict is its last line. From a clean checkout this
-takes several hours, most of it in the detailed router and the repair
-stage's incremental routes, and has not been run whole. Run full-p1 ran the
-stages one by one and finished from the detailed route (`make finish
-FINISH_FROM=5_route`), skipping the repair stage.
+takes about three and a half hours, two of them in the detailed router, and
+has not been run whole in one command. Run full-p1 ran the same stages one
+by one.
 
 Stage targets: `make synth`, `make floorplan` (with `make ir`, `make
 ir-shifted`, `make ir-placed` and `make grid-image`), `make gpl`, `make
