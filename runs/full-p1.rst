@@ -183,9 +183,13 @@ and ``make finish`` (commit dfbf7b0) took 21 minutes on 11 cores and ended::
   (7.08, 73.56) and (10.00, 80.04) um and at the ``scan_in[13]`` hold buffer,
   and M4 end-of-line rules between ``scan_in[3]`` and a macro clock net. The
   router reported no violation, so it does not apply these rules against
-  special wiring as it does against routed nets. A check of the restored
-  database (the router's own ``check_drc``), with the nets it names
-  rerouted, is the next step. Both now stand in signoff/pending.
+  special wiring as it does against routed nets. Both now stand in
+  signoff/pending.
+- The router's own check (``drt::check_drc_cmd`` over the die, 6 minutes) on
+  the restored 5_2_repair.odb names all 7 markers, each between two nets,
+  among 460 markers in all. Most of the others name a single net and are
+  not in sign-off's list. Rerouting the nets of the markers that touch a
+  changed net is the next step; it was not run.
 - Clock slew is unchanged (65.0 ps at TT at one sink).
 - LVS, IR (1.18%), power (109.7 mW), electrical, gatesim, bench and mutants
   pass. Our shift and reset simulations pass on the repaired netlist, and

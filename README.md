@@ -101,9 +101,10 @@ Closed:
 Open:
 
 - The 7 router-rule markers and 2 deck markers that the repair stage's
-  route of the changed nets left beside held wires. A check of the restored
-  database with the router's own `check_drc`, and a reroute of the nets it
-  names, is the next step.
+  route of the changed nets left beside held wires. The router's own
+  `check_drc` on the restored database names all 7 (among 460 markers), so
+  a reroute of the nets of those markers that touch a changed net is the
+  next step.
 - The clock slew sink above.
 - The router's pace: about two hours of 12 threads for a clean route. The
   stacks from the rails to the M5 columns cost about a quarter of the
