@@ -173,7 +173,9 @@ CI on a clean clone
 -------------------
 
 ``make ci`` on a fresh clone with an empty build folder passed all ten steps
-at commit 5439508 in 23 minutes (``ci: 10 passed, 0 failed``, 2 flow threads
+at commit dfbf7b0 in 24 minutes (``ci: 10 passed, 0 failed``, 4 flow
+threads and 4 function jobs; the commits after it change only documents,
+run records and signoff/pending). It passed at commit 5439508 in 23 minutes (``ci: 10 passed, 0 failed``, 2 flow threads
 and 2 function jobs beside a 12-thread route).
 
 ``make ci`` on a fresh clone with an empty build folder passed all ten steps

@@ -148,9 +148,9 @@ on the placed database, the floorplan check with its three bad cases, the
 supply check and the grid analysis with a bad case each, then detailed
 placement with the scan chains and both gate-level simulations with their
 negative cases on the placed netlist. It ends with a line that counts the ten
-steps passed and failed. `make ci` on a clean clone of commit 5439508 passed
-all ten steps in 23 minutes (2 flow threads and 2 function jobs, beside a
-12-thread route).
+steps passed and failed. `make ci` on a clean clone of commit dfbf7b0 passed
+all ten steps in 24 minutes (4 flow threads and 4 function jobs); the
+commits after it change only documents, run records and signoff/pending.
 
     make signoff
 
