@@ -18,7 +18,7 @@ ECO_FAILED = { tail -20 $(ECO_LOG); exit 1; }
 # SWAP
 # Every banned instance takes an allowed cell of the same function.
 $(ECO_STAMPS)/swap: FORCE | $(ECO_START) $(STAMPS)/kit-eco.written
-	$(call stamp,$(ECO_START) flow/eco/swap.tcl $(LIBRARY) $(ROUTE_LIBRARY) $(KIT_ECO_DIR)/banned.txt,)
+	$(call stamp,$(ECO_START) flow/eco/swap.tcl $(LIBRARY) $(ROUTE_LIBRARY) $(REPAIR_LIBRARY) $(KIT_ECO_DIR)/banned.txt,)
 
 $(ECO_BUILD)/7_1_swap.odb: $(ECO_STAMPS)/swap
 	@mkdir -p $(ECO_BUILD)/logs
@@ -43,13 +43,13 @@ ECO_REPAIR = $(ECO_ENV) NUM_THREADS=$(ECO_ROUTE_THREADS) REPAIR_OUTPUT=$@ \
   openroad -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit flow/eco/repair.tcl > $(ECO_LOG) 2>&1 || $(ECO_FAILED)
 
 $(ECO_STAMPS)/func: FORCE | $(ECO_BUILD)/7_1_swap.spef
-	$(call stamp,$(ECO_BUILD)/7_1_swap.odb $(ECO_BUILD)/7_1_swap.spef flow/eco/repair.tcl $(ECO_SETUP) constraints/vlt_func.sdc,)
+	$(call stamp,$(ECO_BUILD)/7_1_swap.odb $(ECO_BUILD)/7_1_swap.spef flow/eco/repair.tcl $(ECO_SETUP) $(REPAIR_LIBRARY) constraints/vlt_func.sdc,)
 
 $(ECO_BUILD)/7_2_func.odb: $(ECO_STAMPS)/func
 	ECO_MODE=func REPAIR_INPUT=$(ECO_BUILD)/7_1_swap.odb REPAIR_SPEF=$(ECO_BUILD)/7_1_swap.spef $(ECO_REPAIR)
 
 $(ECO_STAMPS)/shift: FORCE | $(ECO_BUILD)/7_2_func.spef
-	$(call stamp,$(ECO_BUILD)/7_2_func.odb $(ECO_BUILD)/7_2_func.spef flow/eco/repair.tcl $(ECO_SETUP) constraints/vlt_shift.sdc,)
+	$(call stamp,$(ECO_BUILD)/7_2_func.odb $(ECO_BUILD)/7_2_func.spef flow/eco/repair.tcl $(ECO_SETUP) $(REPAIR_LIBRARY) constraints/vlt_shift.sdc,)
 
 $(ECO_BUILD)/7_3_shift.odb: $(ECO_STAMPS)/shift
 	ECO_MODE=shift REPAIR_INPUT=$(ECO_BUILD)/7_2_func.odb REPAIR_SPEF=$(ECO_BUILD)/7_2_func.spef $(ECO_REPAIR)

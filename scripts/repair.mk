@@ -76,3 +76,15 @@ test-check-annotation: $(BUILD)/5_2_repair.odb $(BUILD)/5_route.spef
 	fi
 	@grep "FLW-0141" $(BUILD)/tests/stale_spef.log
 	@echo "test-check-annotation: the timing refused the stale SPEF, as it must"
+
+# The repair stage's check where routed nets meet held wires, run alone on
+# HELD_CHECK_DATABASE around the nets in HELD_CHECK_NETS. It fails on any
+# marker that names one of those nets and another net.
+HELD_CHECK_DATABASE ?= $(BUILD)/5_2_repair.odb
+HELD_CHECK_NETS ?=
+
+.PHONY: held-check
+held-check:
+	@mkdir -p $(BUILD)/held_check
+	CHECK_DATABASE=$(HELD_CHECK_DATABASE) CHECK_OUT=$(BUILD)/held_check CHECK_NETS='$(HELD_CHECK_NETS)' \
+	  $(OPENROAD) scripts/held_check.tcl

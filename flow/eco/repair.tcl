@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/lib/route.tcl
+source flow/lib/changed_route.tcl
 source flow/lib/extract.tcl
 flow::threads
 
@@ -66,6 +67,14 @@ set setup_margin 10
 set hold_margin 5
 global_route -start_incremental
 
+# A clock pin far from its leaf buffer, whose slew the wider capacitance
+# raises over the limit, moves to a nearer leaf of the same branch, as in
+# the flow's own repair (flow/lib/changed_route.tcl).
+set moved_sinks {}
+if {$mode eq "func"} {
+  set moved_sinks [flow::reassign_clock_sinks 54]
+}
+
 # Nets over a slew or capacitance limit in the extracted parasitics, but
 # for those driven by a constant, which never switch.
 sta::redirect_string_begin
@@ -115,6 +124,7 @@ append_report $report {
   puts "$mode mode, after repair, changed nets estimated"
   flow::slack_table $mode
   report_check_types -max_slew -max_capacitance -violators -digits 1
+  puts "clock pins moved to a nearer leaf: [llength $moved_sinks] $moved_sinks"
   puts "overloaded nets split into trees: [llength $overloaded] $overloaded"
   puts "hold buffers: $hold_buffers in this mode, $scan_hold_buffers more on the scan paths"
 }
@@ -186,8 +196,9 @@ set counts "$added cells added, $changed resized or moved, $removed removed; [di
 puts "repair: $counts"
 
 # INCREMENTAL ROUTE
-# The detailed router keeps every net that still has its wire, and routes
-# the rest. With nothing changed it does not run.
+# The detailed router routes the nets without wire, with every other net
+# held as it is (flow/lib/changed_route.tcl). With nothing changed it does
+# not run.
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 set violations 0
 if {[dict size $touched]} {
@@ -195,8 +206,7 @@ if {[dict size $touched]} {
   if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
     lappend route_options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
   }
-  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$route_options
-  set violations [drt::detailed_route_num_drvs]
+  set violations [flow::route_changed_nets $reports/${stage}_drc.rpt {*}$route_options]
 }
 
 append_report $report {

@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/lib/route.tcl
+source flow/lib/changed_route.tcl
 flow::threads
 
 set build [flow::env BUILD]
@@ -147,8 +148,7 @@ if {[dict size $touched]} {
   if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
     lappend route_options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
   }
-  detailed_route -output_drc $reports/7_1_swap_drc.rpt -verbose 1 {*}$route_options
-  set violations [drt::detailed_route_num_drvs]
+  set violations [flow::route_changed_nets $reports/7_1_swap_drc.rpt {*}$route_options]
 }
 
 flow::report 7_1_swap.rpt {

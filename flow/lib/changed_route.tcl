@@ -9,7 +9,7 @@
 # the access points of instance pins on special nets (in setAccessPoint).
 # Ports stay connected, since a port without a net crashes its reader.
 # Returns the router's violations.
-proc flow::route_changed_nets {drc_report args} {
+proc flow::route_held {drc_report args} {
   set block [ord::get_db_block]
   set held {}
   set saved_guides {}
@@ -77,4 +77,267 @@ proc flow::route_changed_nets {drc_report args} {
     }
   }
   return $violations
+}
+
+# CHECK WHERE NEW ROUTES MEET HELD WIRES
+# The router checks its new routes against held wires incompletely: in run
+# full-p1 it reported none of 7 markers (M3 corner spacing, M4 end of line)
+# that sign-off found where the repair's routes met held wires. Its own
+# check (check_drc) on the restored database names all 7. Each round below
+# therefore checks windows around the routed nets, and every marker that
+# names two or more nets, one of them routed in this stage, has all its
+# signal nets unrouted and routed again, with the rest held as before. The
+# check also names markers of one net, which sign-off does not find (453 of
+# 460 over the whole die in run full-p1); those are left alone.
+
+# Windows around the given nets, from their pins' cells and ports, grown by
+# margin (dbu) and merged where they overlap.
+proc flow::net_windows {nets margin} {
+  set boxes {}
+  foreach net $nets {
+    set x0 {}; set y0 {}; set x1 {}; set y1 {}
+    set rects {}
+    foreach iterm [$net getITerms] {
+      lappend rects [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend rects [$bterm getBBox]
+    }
+    foreach rect $rects {
+      lappend x0 [$rect xMin]; lappend y0 [$rect yMin]
+      lappend x1 [$rect xMax]; lappend y1 [$rect yMax]
+    }
+    if {[llength $x0] == 0} continue
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}$x0] - $margin}] [expr {[tcl::mathfunc::min {*}$y0] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$x1] + $margin}] [expr {[tcl::mathfunc::max {*}$y1] + $margin}]]
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box $boxes {
+      set joined 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        lassign [lindex $out $i] a0 b0 a1 b1
+        lassign $box c0 d0 c1 d1
+        if {$c0 <= $a1 && $a0 <= $c1 && $d0 <= $b1 && $b0 <= $d1} {
+          lset out $i [list [expr {min($a0, $c0)}] [expr {min($b0, $d0)}] [expr {max($a1, $c1)}] [expr {max($b1, $d1)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend out $box
+      }
+    }
+    set boxes $out
+  }
+  set clipped {}
+  foreach box $boxes {
+    lassign $box a0 b0 a1 b1
+    lappend clipped [list [expr {max($a0, [$die xMin])}] [expr {max($b0, [$die yMin])}] \
+      [expr {min($a1, [$die xMax])}] [expr {min($b1, [$die yMax])}]]
+  }
+  return $clipped
+}
+
+# The markers of a router check report, as lists of type, layer, box and
+# net names. A line that is not understood stops the stage.
+proc flow::read_markers {file} {
+  set markers {}
+  set channel [open $file]
+  set type ""
+  set nets {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
+      set nets {}
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        }
+      }
+    } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $type $layer [list $x0 $y0 $x1 $y1] [lsort -unique $nets]]
+    } elseif {[string trim $line] ne ""} {
+      close $channel
+      utl::error FLW 147 "cannot read line of the router check $file: $line"
+    }
+  }
+  close $channel
+  return $markers
+}
+
+proc flow::find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 148 "the router check names net $name, which the database lacks"
+  }
+  return $net
+}
+
+# Checks windows around the given nets with the router's check, each into
+# a report named by prefix, and returns the windows, every marker found and
+# the markers that name two or more nets, one of them among the given nets.
+proc flow::meeting_markers {nets prefix} {
+  set names [dict create]
+  foreach net $nets {
+    dict set names [$net getName] 1
+  }
+  set windows [flow::net_windows $nets 2000]
+  set markers {}
+  set index 0
+  foreach window $windows {
+    set file ${prefix}_$index.rpt
+    file delete $file
+    drt::check_drc_cmd $file {*}$window ""
+    if {![file exists $file]} {
+      utl::error FLW 149 "the router check wrote no report $file"
+    }
+    lappend markers {*}[flow::read_markers $file]
+    incr index
+  }
+  set markers [lsort -unique $markers]
+  set meeting {}
+  foreach marker $markers {
+    set found [lindex $marker 3]
+    if {[llength $found] < 2} continue
+    foreach name $found {
+      if {[dict exists $names $name] || [dict exists $names [string map {\\ ""} $name]]} {
+        lappend meeting $marker
+        break
+      }
+    }
+  }
+  return [list $windows $markers $meeting]
+}
+
+# Routes the nets without wire, checks around them and routes again where
+# a marker names a routed net and another net, for at most rounds rounds.
+# Returns the router's violations. Markers of that kind that are left after
+# the last round are listed with a warning, since the check also names
+# markers that sign-off does not find.
+proc flow::route_changed_nets {drc_report args} {
+  set block [ord::get_db_block]
+  set rounds 4
+  set routed {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend routed $net
+    }
+  }
+  set report_dir [file dirname $drc_report]
+  set stem [file rootname [file tail $drc_report]]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set started [clock seconds]
+    set violations [flow::route_held $drc_report {*}$args]
+    if {$violations > 0} {
+      return $violations
+    }
+    lassign [flow::meeting_markers $routed $report_dir/${stem}_check_$round] windows markers meeting
+    set again [dict create]
+    foreach marker $meeting {
+      foreach name [lindex $marker 3] {
+        set net [flow::find_net $name]
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set again [$net getName] $net
+        }
+      }
+    }
+    puts [format "route_changed_nets: round %d, %d nets routed, %d windows checked, %d markers, %d of them where routed nets meet others, %d s" \
+      $round [llength $routed] [llength $windows] [llength $markers] [llength $meeting] [expr {[clock seconds] - $started}]]
+    foreach marker $meeting {
+      puts "  [lindex $marker 0] on [lindex $marker 1] at [lindex $marker 2]: [lindex $marker 3]"
+    }
+    if {[llength $meeting] == 0} {
+      return 0
+    }
+    if {$round == $rounds} {
+      utl::warn FLW 150 "[llength $meeting] markers where routed nets meet others are left after $rounds rounds; sign-off's routing and DRC checks judge them"
+      return 0
+    }
+    set routed {}
+    dict for {name net} $again {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend routed $net
+    }
+  }
+}
+
+# CLOCK SINKS
+# The tree builder's leaf clusters can leave a sink far from its leaf
+# buffer. In run full-p1, s3_desc[137]_reg sat 32 um from the buffer of its
+# leaf of u_ingress.g_gate[3] and 4 um from the buffer of a sibling leaf. Its
+# clock slew was 65.0 ps at TT against the specification's 60 ps, and 72.6
+# ps at SS, where the next clock pin had 49 ps. A clock pin whose slew at the
+# slow corner is over the limit given here moves to the nearest buffer of
+# the same type that its leaf buffer's input net drives, where that buffer
+# lies at most half as far away as its own. Its clock arrival changes by
+# the difference between two leaves of one branch, which the timing repair
+# that follows sees.
+proc flow::pin_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc flow::distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc flow::reassign_clock_sinks {limit} {
+  set moved {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    set name [get_full_name $pin]
+    if {$driver eq "NULL"} {
+      utl::warn FLW 151 "clock pin $name has [format %.1f $slew] ps of slew and no driver on its net"
+      continue
+    }
+    set buffer [$driver getInst]
+    set inputs {}
+    foreach it [$buffer getITerms] {
+      if {[$it isInputSignal]} {
+        lappend inputs $it
+      }
+    }
+    set here [flow::pin_center $iterm]
+    set own [flow::distance $here [flow::pin_center $driver]]
+    set best ""
+    set best_distance $own
+    if {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
+      foreach it [[[lindex $inputs 0] getNet] getITerms] {
+        set sibling [$it getInst]
+        if {$sibling eq $buffer || ![$it isInputSignal]} continue
+        if {[$sibling getMaster] ne [$buffer getMaster]} continue
+        set output [[$sibling getFirstOutput] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        set d [flow::distance $here [flow::pin_center [$sibling getFirstOutput]]]
+        if {$d < $best_distance} {
+          set best $output
+          set best_distance $d
+        }
+      }
+    }
+    if {$best eq "" || $best_distance > $own / 2} {
+      utl::warn FLW 152 "clock pin $name has [format %.1f $slew] ps of slew and no nearer leaf buffer to move to"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    lappend moved [format "%s (%.1f ps, %.1f um from its leaf buffer) to %s, %.1f um" $name $slew \
+      [expr {$own / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+  }
+  return $moved
 }

@@ -75,6 +75,16 @@ set setup_margin 30
 set hold_margin 5
 global_route -start_incremental
 if {$mode eq "func"} {
+  # A clock pin far from its leaf buffer moves to a nearer leaf of the same
+  # branch (flow/lib/changed_route.tcl).
+  set moved_sinks [flow::reassign_clock_sinks 54]
+  append_report $report {
+    puts "clock pins moved to a nearer leaf: [llength $moved_sinks]"
+    foreach line $moved_sinks {
+      puts "  $line"
+    }
+  }
+
   # Nets over a slew or capacitance limit in the extracted parasitics. A
   # net driven by a constant is left out, since it never switches.
   sta::redirect_string_begin
