@@ -11,6 +11,7 @@ ECO_SETUP := flow/eco/setup.tcl $(LIBRARY) $(ROUTE_LIBRARY) flow/lib/extract.tcl
 ECO_ENV := BUILD=$(ECO_BUILD) KIT_ECO_DIR=$(KIT_ECO_DIR)
 ECO_LOG = $(ECO_BUILD)/logs/$(basename $(notdir $@)).log
 ECO_FAILED = { tail -20 $(ECO_LOG); exit 1; }
+ECO_ROUTE_OPENROAD = $(ECO_ENV) NUM_THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit
 
 .PHONY: eco eco-reports eco-sim check-eco test-check-eco signoff-eco
 .PRECIOUS: $(ECO_STAMPS)/extract_% $(ECO_BUILD)/%.spef
@@ -24,6 +25,7 @@ $(ECO_BUILD)/7_1_swap.odb: $(ECO_STAMPS)/swap
 	@mkdir -p $(ECO_BUILD)/logs
 	$(ECO_ENV) ECO_START=$(ECO_START) NUM_THREADS=$(ECO_ROUTE_THREADS) \
 	  openroad -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit flow/eco/swap.tcl > $(ECO_LOG) 2>&1 || $(ECO_FAILED)
+	$(call held_fix,$@,$(basename $@).routed,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_1_swap.rpt)
 
 # EXTRACTION
 # Each stage database is extracted with the updated rules.
@@ -47,12 +49,14 @@ $(ECO_STAMPS)/func: FORCE | $(ECO_BUILD)/7_1_swap.spef
 
 $(ECO_BUILD)/7_2_func.odb: $(ECO_STAMPS)/func
 	ECO_MODE=func REPAIR_INPUT=$(ECO_BUILD)/7_1_swap.odb REPAIR_SPEF=$(ECO_BUILD)/7_1_swap.spef $(ECO_REPAIR)
+	$(call held_fix,$@,$(basename $@).routed,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_2_func.rpt)
 
 $(ECO_STAMPS)/shift: FORCE | $(ECO_BUILD)/7_2_func.spef
 	$(call stamp,$(ECO_BUILD)/7_2_func.odb $(ECO_BUILD)/7_2_func.spef flow/eco/repair.tcl $(ECO_SETUP) $(REPAIR_LIBRARY) constraints/vlt_shift.sdc,)
 
 $(ECO_BUILD)/7_3_shift.odb: $(ECO_STAMPS)/shift
 	ECO_MODE=shift REPAIR_INPUT=$(ECO_BUILD)/7_2_func.odb REPAIR_SPEF=$(ECO_BUILD)/7_2_func.spef $(ECO_REPAIR)
+	$(call held_fix,$@,$(basename $@).routed,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_3_shift.rpt)
 
 # FINISH
 # The rows are filled again, and the database, DEF, netlist and GDS written.

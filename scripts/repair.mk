@@ -4,8 +4,38 @@
 # round ends with an incremental route, and the next one reads a new
 # extraction. The repaired database is then timed in both modes.
 EXTRACT_LIBRARY := flow/lib/extract.tcl $(ROUTE_LIBRARY)
-REPAIR_LIBRARY := flow/lib/changed_route.tcl
+REPAIR_LIBRARY := flow/lib/changed_route.tcl flow/lib/held_check.tcl flow/lib/held_reroute.tcl
 REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+
+# WHERE ROUTED NETS MEET HELD WIRES
+# After a stage's route of its changed nets, the router's check runs on
+# windows around them in a session of its own, and the nets of each marker
+# that names a routed net and another net are routed again, also in a
+# session of their own (flow/lib/changed_route.tcl), until the check passes
+# or four rounds have run. Markers still found after the fourth round are
+# reported, and sign-off's routing and DRC checks judge them. Arguments:
+# the database, written back in place; the file of routed nets that the
+# stage wrote; the setup script; the openroad command; the stage report.
+define held_fix
+	@nets=$(2); round=1; \
+	while [ -s "$$nets" ]; do \
+	  out=$(basename $(1))_held_$$round; rm -rf $$out; mkdir -p $$out; \
+	  CHECK_DATABASE=$(1) CHECK_NETS_FILE=$$nets CHECK_OUT=$$out CHECK_SETUP=$(3) \
+	    $(4) flow/lib/held_check.tcl > $$out/check.log 2>&1; \
+	  if grep -q '^held_check: PASS' $$out/check.log; then \
+	    grep '^held_check' $$out/check.log | sed "s/^/round $$round: /" | tee -a $(5); break; \
+	  fi; \
+	  grep -q '^held_check: FOUND' $$out/check.log || { tail -20 $$out/check.log; exit 1; }; \
+	  grep '^held_check\|^FAIL' $$out/check.log | sed "s/^/round $$round: /" | tee -a $(5); \
+	  if [ $$round -gt 4 ]; then \
+	    echo "held_fix: markers are left after 4 rounds; sign-off's routing and DRC checks judge them" | tee -a $(5); break; \
+	  fi; \
+	  REROUTE_DATABASE=$(1) REROUTE_NETS_FILE=$$out/nets.txt REROUTE_REPORT=$$out/drc.rpt REROUTE_SETUP=$(3) \
+	    $(4) flow/lib/held_reroute.tcl > $$out/reroute.log 2>&1 || { tail -20 $$out/reroute.log; exit 1; }; \
+	  grep '^held_reroute' $$out/reroute.log | sed "s/^/round $$round: /" | tee -a $(5); \
+	  nets=$$out/drc.routed; round=$$((round + 1)); \
+	done
+endef
 
 define extract
 	EXTRACT_DATABASE=$(1) EXTRACT_SPEF=$(2) $(OPENROAD) flow/vlt/extract.tcl > $(BUILD)/logs/$(notdir $(basename $(2)))_extract.log 2>&1 \
@@ -27,6 +57,7 @@ $(BUILD)/5_2_1_func.odb: $(STAMPS)/repair_func
 	REPAIR_MODE=func REPAIR_INPUT=$(BUILD)/5_route.odb REPAIR_SPEF=$(BUILD)/5_route.spef REPAIR_OUTPUT=$@ \
 	  $(REPAIR_OPENROAD) flow/vlt/repair.tcl > $(BUILD)/logs/5_2_1_func.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/5_2_1_func.log; exit 1; }
+	$(call held_fix,$@,$(basename $@).routed,flow/vlt/setup.tcl,$(REPAIR_OPENROAD),$(BUILD)/reports/5_2_1_func.rpt)
 
 $(STAMPS)/extract_func: FORCE | $(BUILD)/5_2_1_func.odb
 	$(call stamp,$(BUILD)/5_2_1_func.odb flow/vlt/extract.tcl $(EXTRACT_LIBRARY),)
@@ -42,6 +73,7 @@ $(BUILD)/5_2_repair.odb: $(STAMPS)/repair_shift
 	REPAIR_MODE=shift REPAIR_INPUT=$(BUILD)/5_2_1_func.odb REPAIR_SPEF=$(BUILD)/5_2_1_func.spef REPAIR_OUTPUT=$@ \
 	  $(REPAIR_OPENROAD) flow/vlt/repair.tcl > $(BUILD)/logs/5_2_repair.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/5_2_repair.log; exit 1; }
+	$(call held_fix,$@,$(basename $@).routed,flow/vlt/setup.tcl,$(REPAIR_OPENROAD),$(BUILD)/reports/5_2_repair.rpt)
 
 $(STAMPS)/extract_repair: FORCE | $(BUILD)/5_2_repair.odb
 	$(call stamp,$(BUILD)/5_2_repair.odb flow/vlt/extract.tcl $(EXTRACT_LIBRARY),)
@@ -77,9 +109,9 @@ test-check-annotation: $(BUILD)/5_2_repair.odb $(BUILD)/5_route.spef
 	@grep "FLW-0141" $(BUILD)/tests/stale_spef.log
 	@echo "test-check-annotation: the timing refused the stale SPEF, as it must"
 
-# The repair stage's check where routed nets meet held wires, run alone on
-# HELD_CHECK_DATABASE around the nets in HELD_CHECK_NETS. It fails on any
-# marker that names one of those nets and another net.
+# The check alone on HELD_CHECK_DATABASE, around the nets in
+# HELD_CHECK_NETS. It fails on any marker that names one of those nets and
+# another net.
 HELD_CHECK_DATABASE ?= $(BUILD)/5_2_repair.odb
 HELD_CHECK_NETS ?=
 
@@ -87,4 +119,4 @@ HELD_CHECK_NETS ?=
 held-check:
 	@mkdir -p $(BUILD)/held_check
 	CHECK_DATABASE=$(HELD_CHECK_DATABASE) CHECK_OUT=$(BUILD)/held_check CHECK_NETS='$(HELD_CHECK_NETS)' \
-	  $(OPENROAD) scripts/held_check.tcl
+	  $(OPENROAD) flow/lib/held_check.tcl

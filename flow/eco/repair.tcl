@@ -8,6 +8,10 @@ set build [flow::env BUILD]
 set mode [flow::env ECO_MODE]
 set input [flow::env REPAIR_INPUT]
 set output [flow::env REPAIR_OUTPUT]
+# The nets that this stage routes, for the check that follows it
+# (scripts/repair.mk).
+set routed_file [file rootname $output].routed
+file delete $routed_file
 set stage [file rootname [file tail $output]]
 if {$mode ni {func shift}} {
   utl::error FLW 165 "ECO_MODE must be func or shift, not $mode"
@@ -206,7 +210,7 @@ if {[dict size $touched]} {
   if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
     lappend route_options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
   }
-  set violations [flow::route_changed_nets $reports/${stage}_drc.rpt {*}$route_options]
+  set violations [flow::route_changed_nets $reports/${stage}_drc.rpt $routed_file {*}$route_options]
 }
 
 append_report $report {

@@ -6,6 +6,10 @@ flow::threads
 set build [flow::env BUILD]
 set input [flow::env ECO_START]
 set output [flow::env SWAP_OUTPUT $build/7_1_swap.odb]
+# The nets that this stage routes, for the check that follows it
+# (scripts/repair.mk).
+set routed_file [file rootname $output].routed
+file delete $routed_file
 set kit [flow::env KIT_ECO_DIR build/kit-eco]
 flow::require $input $kit/banned.txt
 read_db $input
@@ -148,7 +152,7 @@ if {[dict size $touched]} {
   if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
     lappend route_options -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
   }
-  set violations [flow::route_changed_nets $reports/7_1_swap_drc.rpt {*}$route_options]
+  set violations [flow::route_changed_nets $reports/7_1_swap_drc.rpt $routed_file {*}$route_options]
 }
 
 flow::report 7_1_swap.rpt {

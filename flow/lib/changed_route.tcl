@@ -83,12 +83,15 @@ proc flow::route_held {drc_report args} {
 # The router checks its new routes against held wires incompletely: in run
 # full-p1 it reported none of 7 markers (M3 corner spacing, M4 end of line)
 # that sign-off found where the repair's routes met held wires. Its own
-# check (check_drc) on the restored database names all 7. Each round below
-# therefore checks windows around the routed nets, and every marker that
-# names two or more nets, one of them routed in this stage, has all its
-# signal nets unrouted and routed again, with the rest held as before. The
-# check also names markers of one net, which sign-off does not find (453 of
-# 460 over the whole die in run full-p1); those are left alone.
+# check (check_drc) on the restored database, read afresh, names all 7. The
+# router keeps the design that it read first for the rest of a session, so
+# neither its check nor a second route can run in the session of a held
+# route: flow/lib/held_check.tcl and flow/lib/held_reroute.tcl run each in
+# a session of its own (scripts/repair.mk). Every marker that names two or
+# more nets, one of them routed in the stage, has all its signal nets
+# routed again, the rest held as before. The check also names markers of
+# one net, which sign-off does not find (453 of 460 over the whole die in
+# run full-p1); those are left alone.
 
 # Windows around the given nets, from their pins' cells and ports, grown by
 # margin (dbu) and merged where they overlap.
@@ -219,59 +222,22 @@ proc flow::meeting_markers {nets prefix} {
   return [list $windows $markers $meeting]
 }
 
-# Routes the nets without wire, checks around them and routes again where
-# a marker names a routed net and another net, for at most rounds rounds.
-# Returns the router's violations. Markers of that kind that are left after
-# the last round are listed with a warning, since the check also names
-# markers that sign-off does not find.
-proc flow::route_changed_nets {drc_report args} {
+# Routes the nets without wire, with every other net held, and writes
+# their names, one a line, to routed_file for the check. Returns the
+# router's violations.
+proc flow::route_changed_nets {drc_report routed_file args} {
   set block [ord::get_db_block]
-  set rounds 4
   set routed {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend routed $net
+      lappend routed [$net getName]
     }
   }
-  set report_dir [file dirname $drc_report]
-  set stem [file rootname [file tail $drc_report]]
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set started [clock seconds]
-    set violations [flow::route_held $drc_report {*}$args]
-    if {$violations > 0} {
-      return $violations
-    }
-    lassign [flow::meeting_markers $routed $report_dir/${stem}_check_$round] windows markers meeting
-    set again [dict create]
-    foreach marker $meeting {
-      foreach name [lindex $marker 3] {
-        set net [flow::find_net $name]
-        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          dict set again [$net getName] $net
-        }
-      }
-    }
-    puts [format "route_changed_nets: round %d, %d nets routed, %d windows checked, %d markers, %d of them where routed nets meet others, %d s" \
-      $round [llength $routed] [llength $windows] [llength $markers] [llength $meeting] [expr {[clock seconds] - $started}]]
-    foreach marker $meeting {
-      puts "  [lindex $marker 0] on [lindex $marker 1] at [lindex $marker 2]: [lindex $marker 3]"
-    }
-    if {[llength $meeting] == 0} {
-      return 0
-    }
-    if {$round == $rounds} {
-      utl::warn FLW 150 "[llength $meeting] markers where routed nets meet others are left after $rounds rounds; sign-off's routing and DRC checks judge them"
-      return 0
-    }
-    set routed {}
-    dict for {name net} $again {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      lappend routed $net
-    }
-  }
+  set channel [open $routed_file w]
+  puts $channel [join $routed "\n"]
+  close $channel
+  puts "route_changed_nets: [llength $routed] nets to route"
+  return [flow::route_held $drc_report {*}$args]
 }
 
 # CLOCK SINKS

@@ -9,6 +9,10 @@ set mode [flow::env REPAIR_MODE]
 set input [flow::env REPAIR_INPUT]
 set output [flow::env REPAIR_OUTPUT]
 set stage [file rootname [file tail $output]]
+# The nets that this stage routes, for the check that follows it
+# (scripts/repair.mk).
+set routed_file [file rootname $output].routed
+file delete $routed_file
 if {$mode ni {func shift}} {
   utl::error FLW 145 "REPAIR_MODE must be func or shift, not $mode"
 }
@@ -217,7 +221,7 @@ if {[dict size $touched] > 0} {
   if {[info exists ::env(REPAIR_ROUTE_ITERATIONS)]} {
     lappend route_options -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS)
   }
-  set violations [flow::route_changed_nets $reports/${stage}_drc.rpt {*}$route_options]
+  set violations [flow::route_changed_nets $reports/${stage}_drc.rpt $routed_file {*}$route_options]
 }
 
 append_report $report {

@@ -1,0 +1,56 @@
+# CHECK WHERE ROUTED NETS MEET OTHERS
+# The router's check on windows around the nets named in CHECK_NETS_FILE
+# (one a line) or CHECK_NETS, in a session of its own, so that the router
+# reads the database afresh (flow/lib/changed_route.tcl). Every marker that
+# names two or more nets, one of them among those nets, is listed, and the
+# signal nets of those markers are written to CHECK_OUT/nets.txt. The last
+# line is "held_check: PASS" where there is none, and "held_check: FOUND"
+# with the count where there are some; the script then exits with 1.
+source flow/lib/flow.tcl
+source flow/lib/route.tcl
+source flow/lib/changed_route.tcl
+flow::threads
+set database [flow::env CHECK_DATABASE]
+set out [flow::env CHECK_OUT]
+flow::require $database
+read_db $database
+source [flow::env CHECK_SETUP flow/vlt/setup.tcl]
+file mkdir $out
+set names {}
+if {[info exists ::env(CHECK_NETS)]} {
+  set names $::env(CHECK_NETS)
+}
+if {[info exists ::env(CHECK_NETS_FILE)]} {
+  flow::require $::env(CHECK_NETS_FILE)
+  set channel [open $::env(CHECK_NETS_FILE)]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+if {[llength $names] == 0} {
+  utl::error FLW 153 "held_check: no nets to check around"
+}
+set nets {}
+foreach name $names {
+  lappend nets [flow::find_net $name]
+}
+file delete $out/nets.txt
+lassign [flow::meeting_markers $nets $out/check] windows markers meeting
+puts "held_check: [llength $nets] nets, [llength $windows] windows, [llength $markers] markers, [llength $meeting] where the nets meet others"
+set again [dict create]
+foreach marker $meeting {
+  puts "FAIL [lindex $marker 0] on [lindex $marker 1] at [lindex $marker 2]: [lindex $marker 3]"
+  foreach name [lindex $marker 3] {
+    set net [flow::find_net $name]
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set again [$net getName] 1
+    }
+  }
+}
+if {[llength $meeting]} {
+  set channel [open $out/nets.txt w]
+  puts $channel [join [dict keys $again] "\n"]
+  close $channel
+  puts "held_check: FOUND [llength $meeting] markers, [dict size $again] nets to route again"
+  exit 1
+}
+puts "held_check: PASS"
