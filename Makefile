@@ -2,7 +2,10 @@ BLOCK ?= vlt
 BUILD := build/$(BLOCK)
 STAMPS := $(BUILD)/stamps
 KIT_DIR ?= build/kit
-NUM_THREADS ?= 4
+# The stages run on 8 threads and the detailed router and the repair rounds
+# on 12 (ROUTE_THREADS), the counts of run full-p1 and of the release run.
+# A run repeats exactly only at the same counts.
+NUM_THREADS ?= 8
 ETYPE_ENTRIES ?=
 # The die outline in um, fixed at RTL freeze so that the bump sites of the
 # power sources stay where the grid analysis and sign-off expect them.
@@ -145,8 +148,8 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 	FUNC_SDC=$(SDC) $(OPENROAD) flow/vlt/global_route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/5_1_grt.log; exit 1; }
 
-# The detailed router runs on ROUTE_THREADS.
-ROUTE_THREADS ?= 8
+# The detailed router runs on ROUTE_THREADS (see NUM_THREADS).
+ROUTE_THREADS ?= 12
 
 $(STAMPS)/route: FORCE | $(BUILD)/5_1_grt.odb
 	$(call stamp,$(BUILD)/5_1_grt.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) flow/vlt/route.tcl,)
