@@ -158,7 +158,9 @@ proc flow::read_markers {file} {
       set nets {}
     } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
       set nets {}
-      foreach source $sources {
+      # Split on blanks: read as a Tcl list, the names would lose the
+      # backslashes of their brackets.
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.+)$} $source -> name]} {
           lappend nets $name
         }
@@ -181,6 +183,9 @@ proc flow::find_net {name} {
     set net [$block findNet [string map {\\ ""} $name]]
   }
   if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]]
+  }
+  if {$net eq "NULL"} {
     utl::error FLW 148 "the router check names net $name, which the database lacks"
   }
   return $net
@@ -190,9 +195,11 @@ proc flow::find_net {name} {
 # a report named by prefix, and returns the windows, every marker found and
 # the markers that name two or more nets, one of them among the given nets.
 proc flow::meeting_markers {nets prefix} {
+  # Names are compared without backslashes, which the router's report and
+  # the database may write differently.
   set names [dict create]
   foreach net $nets {
-    dict set names [$net getName] 1
+    dict set names [string map {\\ ""} [$net getName]] 1
   }
   set windows [flow::net_windows $nets 2000]
   set markers {}
@@ -213,7 +220,7 @@ proc flow::meeting_markers {nets prefix} {
     set found [lindex $marker 3]
     if {[llength $found] < 2} continue
     foreach name $found {
-      if {[dict exists $names $name] || [dict exists $names [string map {\\ ""} $name]]} {
+      if {[dict exists $names [string map {\\ ""} $name]]} {
         lappend meeting $marker
         break
       }
