@@ -67,7 +67,12 @@ lassign [layout_state] instances_before nets_before
 # margins cover that estimate only, since the extraction already has the
 # wider capacitance. Setup repair removes no buffer, so that every port
 # keeps the buffer that sign-off asks for.
-set setup_margin 10
+# The setup margin is the flow's own 30 ps: with 10 ps, the development ECO
+# on run full-p1's route estimated +11.3 ps after the functional round and
+# read -7.0 ps once routed and extracted, on the same path from
+# command_index[2]_reg to result[7]_reg, where an inverter sized up on a
+# long net read better in the estimate than on its wire.
+set setup_margin 30
 set hold_margin 5
 global_route -start_incremental
 
@@ -79,8 +84,11 @@ if {$mode eq "func"} {
   set moved_sinks [flow::reassign_clock_sinks 54]
 }
 
-# Nets over a slew or capacitance limit in the extracted parasitics, but
-# for those driven by a constant, which never switch.
+# Nets over a slew or capacitance limit in the extracted parasitics. Unlike
+# the flow's own repair, nets held constant by a mode are not left out:
+# the buffer of the scan_mode port drives a net that is constant in both
+# modes, and whose slew the wider capacitance took to 334.8 ps against
+# 320 ps in the development ECO, where timing still reports it.
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators -digits 1
 set violators [sta::redirect_string_end]
@@ -90,7 +98,6 @@ foreach line [split $violators "\n"] {
   set pin [get_pins -quiet $name]
   set net [expr {$pin eq "" ? [get_nets -of_objects [get_ports $name]] : [get_nets -of_objects $pin]}]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {$driver ne "" && [sta::pin_sim_logic_value $driver] in {0 1}} continue
   lappend overloaded [get_full_name $net]
 }
 set overloaded [lsort -unique $overloaded]
