@@ -25,7 +25,7 @@ $(ECO_BUILD)/7_1_swap.odb: $(ECO_STAMPS)/swap
 	@mkdir -p $(ECO_BUILD)/logs
 	$(ECO_ENV) ECO_START=$(ECO_START) NUM_THREADS=$(ECO_ROUTE_THREADS) \
 	  openroad -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit flow/eco/swap.tcl > $(ECO_LOG) 2>&1 || $(ECO_FAILED)
-	$(call held_fix,$@,$(basename $@).routed,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_1_swap.rpt)
+	$(call held_fix,$@,$(basename $@).routed,$(ECO_BUILD)/reports/7_1_swap_drc.rpt,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_1_swap.rpt)
 
 # EXTRACTION
 # Each stage database is extracted with the updated rules.
@@ -49,14 +49,14 @@ $(ECO_STAMPS)/func: FORCE | $(ECO_BUILD)/7_1_swap.spef
 
 $(ECO_BUILD)/7_2_func.odb: $(ECO_STAMPS)/func
 	ECO_MODE=func REPAIR_INPUT=$(ECO_BUILD)/7_1_swap.odb REPAIR_SPEF=$(ECO_BUILD)/7_1_swap.spef $(ECO_REPAIR)
-	$(call held_fix,$@,$(basename $@).routed,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_2_func.rpt)
+	$(call held_fix,$@,$(basename $@).routed,$(ECO_BUILD)/reports/7_2_func_drc.rpt,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_2_func.rpt)
 
 $(ECO_STAMPS)/shift: FORCE | $(ECO_BUILD)/7_2_func.spef
 	$(call stamp,$(ECO_BUILD)/7_2_func.odb $(ECO_BUILD)/7_2_func.spef flow/eco/repair.tcl $(ECO_SETUP) $(REPAIR_LIBRARY) constraints/vlt_shift.sdc,)
 
 $(ECO_BUILD)/7_3_shift.odb: $(ECO_STAMPS)/shift
 	ECO_MODE=shift REPAIR_INPUT=$(ECO_BUILD)/7_2_func.odb REPAIR_SPEF=$(ECO_BUILD)/7_2_func.spef $(ECO_REPAIR)
-	$(call held_fix,$@,$(basename $@).routed,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_3_shift.rpt)
+	$(call held_fix,$@,$(basename $@).routed,$(ECO_BUILD)/reports/7_3_shift_drc.rpt,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_3_shift.rpt)
 
 # FINISH
 # The rows are filled again, and the database, DEF, netlist and GDS written.

@@ -9,31 +9,37 @@ REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -th
 
 # WHERE ROUTED NETS MEET HELD WIRES
 # After a stage's route of its changed nets, the router's check runs on
-# windows around them in a session of its own, and the nets of each marker
-# that names a routed net and another net are routed again, also in a
-# session of their own (flow/lib/changed_route.tcl), until the check passes
-# or four rounds have run. Markers still found after the fourth round are
-# reported, and sign-off's routing and DRC checks judge them. Arguments:
-# the database, written back in place; the file of routed nets that the
-# stage wrote; the setup script; the openroad command; the stage report.
+# windows around them in a session of its own (flow/lib/held_check.tcl).
+# The nets of each marker that names a routed net and another net, and of
+# each violation in the route's own report, are routed again in a session
+# of their own (flow/lib/held_reroute.tcl), with the nets near those
+# markers, until the check passes or four rounds have run. Router
+# violations left after the fourth round fail the stage; check markers
+# left then are reported, and sign-off's routing and DRC checks judge them.
+# Arguments: the database, written back in place; the file of routed nets
+# that the stage wrote; the stage's router report; the setup script; the
+# openroad command; the stage report.
 define held_fix
-	@nets=$(2); round=1; \
+	@nets=$(2); drc=$(3); round=1; \
 	while [ -s "$$nets" ]; do \
 	  out=$(basename $(1))_held_$$round; rm -rf $$out; mkdir -p $$out; \
-	  CHECK_DATABASE=$(1) CHECK_NETS_FILE=$$nets CHECK_OUT=$$out CHECK_SETUP=$(3) \
-	    $(4) flow/lib/held_check.tcl > $$out/check.log 2>&1; \
+	  CHECK_DATABASE=$(1) CHECK_NETS_FILE=$$nets CHECK_DRC=$$drc CHECK_OUT=$$out CHECK_SETUP=$(4) \
+	    $(5) flow/lib/held_check.tcl > $$out/check.log 2>&1; \
 	  if grep -q '^held_check: PASS' $$out/check.log; then \
-	    grep '^held_check' $$out/check.log | sed "s/^/round $$round: /" | tee -a $(5); break; \
+	    grep '^held_check' $$out/check.log | sed "s/^/round $$round: /" | tee -a $(6); break; \
 	  fi; \
 	  grep -q '^held_check: FOUND' $$out/check.log || { tail -20 $$out/check.log; exit 1; }; \
-	  grep '^held_check\|^FAIL' $$out/check.log | sed "s/^/round $$round: /" | tee -a $(5); \
+	  grep '^held_check\|^FAIL' $$out/check.log | sed "s/^/round $$round: /" | tee -a $(6); \
 	  if [ $$round -gt 4 ]; then \
-	    echo "held_fix: markers are left after 4 rounds; sign-off's routing and DRC checks judge them" | tee -a $(5); break; \
+	    if grep -q '^FAIL router' $$out/check.log; then \
+	      echo "held_fix: the router's violations are left after 4 rounds" | tee -a $(6); exit 1; \
+	    fi; \
+	    echo "held_fix: markers are left after 4 rounds; sign-off's routing and DRC checks judge them" | tee -a $(6); break; \
 	  fi; \
-	  REROUTE_DATABASE=$(1) REROUTE_NETS_FILE=$$out/nets.txt REROUTE_REPORT=$$out/drc.rpt REROUTE_SETUP=$(3) \
-	    $(4) flow/lib/held_reroute.tcl > $$out/reroute.log 2>&1 || { tail -20 $$out/reroute.log; exit 1; }; \
-	  grep '^held_reroute' $$out/reroute.log | sed "s/^/round $$round: /" | tee -a $(5); \
-	  nets=$$out/drc.routed; round=$$((round + 1)); \
+	  REROUTE_DATABASE=$(1) REROUTE_NETS_FILE=$$out/nets.txt REROUTE_BOXES=$$out/boxes.txt REROUTE_REPORT=$$out/drc.rpt \
+	    REROUTE_SETUP=$(4) $(5) flow/lib/held_reroute.tcl > $$out/reroute.log 2>&1 || { tail -20 $$out/reroute.log; exit 1; }; \
+	  grep '^held_reroute' $$out/reroute.log | sed "s/^/round $$round: /" | tee -a $(6); \
+	  nets=$$out/drc.routed; drc=$$out/drc.rpt; round=$$((round + 1)); \
 	done
 endef
 
@@ -57,7 +63,7 @@ $(BUILD)/5_2_1_func.odb: $(STAMPS)/repair_func
 	REPAIR_MODE=func REPAIR_INPUT=$(BUILD)/5_route.odb REPAIR_SPEF=$(BUILD)/5_route.spef REPAIR_OUTPUT=$@ \
 	  $(REPAIR_OPENROAD) flow/vlt/repair.tcl > $(BUILD)/logs/5_2_1_func.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/5_2_1_func.log; exit 1; }
-	$(call held_fix,$@,$(basename $@).routed,flow/vlt/setup.tcl,$(REPAIR_OPENROAD),$(BUILD)/reports/5_2_1_func.rpt)
+	$(call held_fix,$@,$(basename $@).routed,$(BUILD)/reports/5_2_1_func_drc.rpt,flow/vlt/setup.tcl,$(REPAIR_OPENROAD),$(BUILD)/reports/5_2_1_func.rpt)
 
 $(STAMPS)/extract_func: FORCE | $(BUILD)/5_2_1_func.odb
 	$(call stamp,$(BUILD)/5_2_1_func.odb flow/vlt/extract.tcl $(EXTRACT_LIBRARY),)
@@ -73,7 +79,7 @@ $(BUILD)/5_2_repair.odb: $(STAMPS)/repair_shift
 	REPAIR_MODE=shift REPAIR_INPUT=$(BUILD)/5_2_1_func.odb REPAIR_SPEF=$(BUILD)/5_2_1_func.spef REPAIR_OUTPUT=$@ \
 	  $(REPAIR_OPENROAD) flow/vlt/repair.tcl > $(BUILD)/logs/5_2_repair.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/5_2_repair.log; exit 1; }
-	$(call held_fix,$@,$(basename $@).routed,flow/vlt/setup.tcl,$(REPAIR_OPENROAD),$(BUILD)/reports/5_2_repair.rpt)
+	$(call held_fix,$@,$(basename $@).routed,$(BUILD)/reports/5_2_repair_drc.rpt,flow/vlt/setup.tcl,$(REPAIR_OPENROAD),$(BUILD)/reports/5_2_repair.rpt)
 
 $(STAMPS)/extract_repair: FORCE | $(BUILD)/5_2_repair.odb
 	$(call stamp,$(BUILD)/5_2_repair.odb flow/vlt/extract.tcl $(EXTRACT_LIBRARY),)

@@ -226,8 +226,10 @@ append_report $report {
   puts "router violations: $violations"
   puts [format "repair and route: %d s" [expr {[clock seconds] - $started}]]
 }
+# Violations that the router could not clear against held wires are left
+# to the rounds that follow the stage (held_fix in scripts/repair.mk), which
+# route the nets near them again, and fail if any is left.
 if {$violations > 0} {
-  flow::write_stage [file rootname $output]_failed.odb
-  utl::error FLW 166 "the incremental route ends with $violations violations, see $reports/${stage}_drc.rpt"
+  utl::warn FLW 166 "the route of the changed nets ends with $violations violations, see $reports/${stage}_drc.rpt; the next rounds take them"
 }
 flow::write_stage $output

@@ -164,8 +164,10 @@ flow::report 7_1_swap.rpt {
   puts "router violations: $violations"
   puts [format "swap and route: %d s" [expr {[clock seconds] - $started}]]
 }
+# Violations that the router could not clear against held wires are left
+# to the rounds that follow the stage (held_fix in scripts/repair.mk), which
+# route the nets near them again, and fail if any is left.
 if {$violations > 0} {
-  flow::write_stage [file rootname $output]_failed.odb
-  utl::error FLW 164 "the route after the swap ends with $violations violations, see $reports/7_1_swap_drc.rpt"
+  utl::warn FLW 164 "the route of the changed nets ends with $violations violations, see $reports/7_1_swap_drc.rpt; the next rounds take them"
 }
 flow::write_stage $output

@@ -59,6 +59,12 @@ proc flow::route_held {drc_report args} {
   puts "route_changed_nets: [expr {[llength $held] / 2}] nets held"
 
 
+  # The router ends after 20 iterations at most: a violation against held
+  # wires that it cannot clear is left to the next round, which frees the
+  # nets near it (flow/lib/held_reroute.tcl).
+  if {[lsearch -exact $args -droute_end_iter] < 0} {
+    lappend args -droute_end_iter 20
+  }
   detailed_route -output_drc $drc_report -verbose 1 {*}$args
   set violations [drt::detailed_route_num_drvs]
 
@@ -313,4 +319,40 @@ proc flow::reassign_clock_sinks {limit} {
       [expr {$own / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
   }
   return $moved
+}
+
+# Destroys the wires of the signal nets whose guides come within margin
+# (um) of one of the boxes (x0 y0 x1 y1, um), so that the router may route
+# them again next to a violation that it could not clear against them held.
+# Returns their names.
+proc flow::free_nets_near {boxes margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grown {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend grown [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+      [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+  }
+  set freed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set near 0
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      foreach box $grown {
+        lassign $box a0 b0 a1 b1
+        if {[$rect xMin] <= $a1 && $a0 <= [$rect xMax] && [$rect yMin] <= $b1 && $b0 <= [$rect yMax]} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {$near} {
+      odb::dbWire_destroy [$net getWire]
+      lappend freed [$net getName]
+    }
+  }
+  return $freed
 }

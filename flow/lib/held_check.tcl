@@ -3,9 +3,11 @@
 # (one a line) or CHECK_NETS, in a session of its own, so that the router
 # reads the database afresh (flow/lib/changed_route.tcl). Every marker that
 # names two or more nets, one of them among those nets, is listed, and the
-# signal nets of those markers are written to CHECK_OUT/nets.txt. The last
-# line is "held_check: PASS" where there is none, and "held_check: FOUND"
-# with the count where there are some; the script then exits with 1.
+# signal nets of those markers are written to CHECK_OUT/nets.txt, with the
+# markers' boxes in CHECK_OUT/boxes.txt. The violations in the last route's
+# own report (CHECK_DRC) are added whatever nets they name. The last line
+# is "held_check: PASS" where there is nothing, and "held_check: FOUND" with
+# the counts where there is; the script then exits with 1.
 source flow/lib/flow.tcl
 source flow/lib/route.tcl
 source flow/lib/changed_route.tcl
@@ -33,10 +35,27 @@ set nets {}
 foreach name $names {
   lappend nets [flow::find_net $name]
 }
-file delete $out/nets.txt
+file delete $out/nets.txt $out/boxes.txt
 lassign [flow::meeting_markers $nets $out/check] windows markers meeting
 puts "held_check: [llength $nets] nets, [llength $windows] windows, [llength $markers] markers, [llength $meeting] where the nets meet others"
+# The violations that the last route reported, from its own report
+# (CHECK_DRC), count whatever nets they name.
+set violations {}
+if {[info exists ::env(CHECK_DRC)] && $::env(CHECK_DRC) ne ""} {
+  flow::require $::env(CHECK_DRC)
+  set violations [flow::read_markers $::env(CHECK_DRC)]
+}
+puts "held_check: [llength $violations] violations in the route's own report"
 set again [dict create]
+foreach marker $violations {
+  puts "FAIL router: [lindex $marker 0] on [lindex $marker 1] at [lindex $marker 2]: [lindex $marker 3]"
+  foreach name [lindex $marker 3] {
+    set net [flow::find_net $name]
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set again [$net getName] 1
+    }
+  }
+}
 foreach marker $meeting {
   puts "FAIL [lindex $marker 0] on [lindex $marker 1] at [lindex $marker 2]: [lindex $marker 3]"
   foreach name [lindex $marker 3] {
@@ -46,11 +65,16 @@ foreach marker $meeting {
     }
   }
 }
-if {[llength $meeting]} {
+if {[llength $meeting] || [llength $violations]} {
   set channel [open $out/nets.txt w]
   puts $channel [join [dict keys $again] "\n"]
   close $channel
-  puts "held_check: FOUND [llength $meeting] markers, [dict size $again] nets to route again"
+  set channel [open $out/boxes.txt w]
+  foreach marker [concat $violations $meeting] {
+    puts $channel [lindex $marker 2]
+  }
+  close $channel
+  puts "held_check: FOUND [llength $meeting] markers and [llength $violations] router violations, [dict size $again] nets to route again"
   exit 1
 }
 puts "held_check: PASS"

@@ -1,8 +1,9 @@
 # ROUTE AGAIN WHERE ROUTED NETS MEET OTHERS
 # The nets in REROUTE_NETS_FILE (from flow/lib/held_check.tcl) lose their
 # wires and are routed again on their guides, with every other net held,
-# in a session of its own. The database is written back in place. Fails
-# on any violation that the router reports.
+# in a session of its own, with the nets near each marker. The database is
+# written back in place. Violations that the router leaves are in its
+# report, which the next check reads (scripts/repair.mk).
 source flow/lib/flow.tcl
 source flow/lib/route.tcl
 source flow/lib/changed_route.tcl
@@ -24,10 +25,17 @@ foreach name $names {
     odb::dbWire_destroy $wire
   }
 }
+# The nets near each marker (REROUTE_BOXES, one box a line in um) are
+# routed again too, so that the router may move what blocked it.
+set freed {}
+if {[info exists ::env(REROUTE_BOXES)] && [file exists $::env(REROUTE_BOXES)]} {
+  set channel [open $::env(REROUTE_BOXES)]
+  set boxes [split [string trim [read $channel]] "\n"]
+  close $channel
+  set freed [flow::free_nets_near $boxes 1.0]
+}
 set started [clock seconds]
 set violations [flow::route_changed_nets $report [file rootname $report].routed]
-puts [format "held_reroute: %d nets routed again, %d violations, %d s" [llength $names] $violations [expr {[clock seconds] - $started}]]
-if {$violations > 0} {
-  utl::error FLW 154 "the route again ends with $violations violations, see $report"
-}
+puts [format "held_reroute: %d nets routed again, %d more near the markers, %d violations, %d s" \
+  [llength $names] [llength $freed] $violations [expr {[clock seconds] - $started}]]
 flow::write_stage $database
