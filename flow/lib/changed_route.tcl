@@ -321,10 +321,11 @@ proc flow::reassign_clock_sinks {limit} {
   return $moved
 }
 
-# Destroys the wires of the signal nets whose guides come within margin
+# Destroys the wires of the signal nets whose wire comes within margin
 # (um) of one of the boxes (x0 y0 x1 y1, um), so that the router may route
 # them again next to a violation that it could not clear against them held.
-# Returns their names.
+# A net's guides, which hold its wire, are looked at first. Returns the
+# nets' names.
 proc flow::free_nets_near {boxes margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -337,22 +338,43 @@ proc flow::free_nets_near {boxes margin} {
   set freed {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set near 0
+    set candidate 0
     foreach guide [$net getGuides] {
-      set rect [$guide getBox]
-      foreach box $grown {
-        lassign $box a0 b0 a1 b1
-        if {[$rect xMin] <= $a1 && $a0 <= [$rect xMax] && [$rect yMin] <= $b1 && $b0 <= [$rect yMax]} {
+      if {[flow::touches [$guide getBox] $grown]} {
+        set candidate 1
+        break
+      }
+    }
+    if {!$candidate} continue
+    set near 0
+    set paths [odb::new_dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    while {!$near && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        if {[flow::touches [odb::dbWirePathShape_shape_get $path_shape] $grown]} {
           set near 1
           break
         }
       }
-      if {$near} break
     }
+    odb::delete_dbWirePathItr $paths
     if {$near} {
       odb::dbWire_destroy [$net getWire]
       lappend freed [$net getName]
     }
   }
   return $freed
+}
+
+# Whether a rectangle or wire shape overlaps one of the boxes (dbu).
+proc flow::touches {rect boxes} {
+  foreach box $boxes {
+    lassign $box a0 b0 a1 b1
+    if {[$rect xMin] <= $a1 && $a0 <= [$rect xMax] && [$rect yMin] <= $b1 && $b0 <= [$rect yMax]} {
+      return 1
+    }
+  }
+  return 0
 }

@@ -32,7 +32,7 @@ if {[info exists ::env(REROUTE_BOXES)] && [file exists $::env(REROUTE_BOXES)]} {
   set channel [open $::env(REROUTE_BOXES)]
   set boxes [split [string trim [read $channel]] "\n"]
   close $channel
-  set freed [flow::free_nets_near $boxes 1.0]
+  set freed [flow::free_nets_near $boxes 0.2]
 }
 set started [clock seconds]
 set violations [flow::route_changed_nets $report [file rootname $report].routed]
