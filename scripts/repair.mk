@@ -12,8 +12,8 @@ REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -th
 # windows around them in a session of its own (flow/lib/held_check.tcl).
 # The nets of each marker that names a routed net and another net, and of
 # each violation in the route's own report, are routed again in a session
-# of their own (flow/lib/held_reroute.tcl), with the nets near those
-# markers, until the check passes or four rounds have run. Router
+# of their own (flow/lib/held_reroute.tcl), with the nets near each router
+# violation, until the check passes or four rounds have run. Router
 # violations left after the fourth round fail the stage; check markers
 # left then are reported, and sign-off's routing and DRC checks judge them.
 # Arguments: the database, written back in place; the file of routed nets

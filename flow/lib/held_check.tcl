@@ -3,9 +3,12 @@
 # (one a line) or CHECK_NETS, in a session of its own, so that the router
 # reads the database afresh (flow/lib/changed_route.tcl). Every marker that
 # names two or more nets, one of them among those nets, is listed, and the
-# signal nets of those markers are written to CHECK_OUT/nets.txt, with the
-# markers' boxes in CHECK_OUT/boxes.txt. The violations in the last route's
-# own report (CHECK_DRC) are added whatever nets they name. The last line
+# signal nets of those markers are written to CHECK_OUT/nets.txt. The
+# violations in the last route's own report (CHECK_DRC) are added whatever
+# nets they name, and their boxes go to CHECK_OUT/boxes.txt, so that the
+# nets near them are routed again too. The nets near the check's own
+# markers are not: in the release run that freed 28 more nets for 3
+# markers and the next check found 11. The last line
 # is "held_check: PASS" where there is nothing, and "held_check: FOUND" with
 # the counts where there is; the script then exits with 1.
 source flow/lib/flow.tcl
@@ -70,7 +73,7 @@ if {[llength $meeting] || [llength $violations]} {
   puts $channel [join [dict keys $again] "\n"]
   close $channel
   set channel [open $out/boxes.txt w]
-  foreach marker [concat $violations $meeting] {
+  foreach marker $violations {
     puts $channel [lindex $marker 2]
   }
   close $channel
