@@ -17,7 +17,7 @@ VIEWS_ABSTRACT := $(addprefix $(VIEWS_STEM),.lef .v .cells _func.sdc _shift.sdc 
 VIEWS_TIMING := $(foreach corner,SS FF,$(VIEWS_STEM)_$(corner).lib $(VIEWS_STEM)_$(corner).spef)
 VIEWS_FILES := $(VIEWS_STEM).gds $(VIEWS_ABSTRACT) $(VIEWS_TIMING)
 
-.PHONY: views check-views test-check-views
+.PHONY: views views-eco check-views test-check-views
 
 VIEWS_INPUTS = $(VIEWS_DATABASE) $(VIEWS_GDS) scripts/write_views.tcl $(wildcard constraints/$(VIEWS_DESIGN)_*.sdc) \
   $(VIEWS_KIT)/lib/SS.list $(VIEWS_KIT)/lib/FF.list $(VIEWS_RULES)
@@ -53,6 +53,12 @@ $(VIEWS_OUT)/manifest.txt: $(VIEWS_FILES)
 
 views: $(VIEWS_OUT)/manifest.txt
 	$(PYTHON) scripts/check_views.py $(VIEWS_OUT)
+
+# The views of the ECO database, timed with the updated kit copy and its
+# extraction rules.
+views-eco:
+	$(MAKE) views VIEWS_DATABASE=$(ECO_BUILD)/6_final.odb VIEWS_GDS=$(ECO_BUILD)/6_final.gds VIEWS_OUT=$(ECO_BUILD)/views \
+	  VIEWS_KIT=$(KIT_ECO_DIR) VIEWS_RULES=$(KIT_ECO_DIR)/asap7/rcx_patterns.rules
 
 check-views:
 	$(PYTHON) scripts/check_views.py $(VIEWS_OUT)
