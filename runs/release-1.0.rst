@@ -1,0 +1,129 @@
+Clean build and sign-off for release 1.0 (run release-1.0)
+===========================================================
+
+``make signoff`` from a fresh clone with an empty build folder
+(/var/cache/vlt-rel, outside the development build), at the default thread
+counts: 8 for the stages and 12 for the detailed router and the repair
+rounds. The clone was taken at commit f20ff59 and run with ``make route``
+first, so that the two hours of the detailed router overlapped the work on
+the repair stage. Nothing of the stages up to the route changed after
+f20ff59. The clone was then moved to commit 9d45e0e, whose changes from
+f20ff59 lie in the repair and ECO scripts, the Makefile's default thread
+counts and signoff/pending, and ``make signoff SIGNOFF_JOBS=12`` ran from
+there. Each stage is redone only when the content of its inputs changes,
+so make took the stages up to the route as built and ran everything from
+the route's extraction on.
+
+Two earlier starts of ``make signoff`` in the clone were stopped in the
+functional repair round: one at commit 0875052 by our own stop of a
+process whose command line matched its recipe, one at commit 2b6e01e to
+take the change of commit 9d45e0e (below). Their rounds were run again
+from the start.
+
+Stages to the route
+-------------------
+
+Synthesis to global route took 28 minutes (18:27 to 18:55). The detailed
+router ended clean in 2 h 10 min on 12 threads (21.9 CPU hours, 22.1 GB at
+its peak), with the iterations of run full-p1 (11,958, 1,477, 668, ..., 0
+violations). The routed database is identical to run full-p1's: the sha256
+of 5_route.odb begins adbe57f3546a in both. The synthesis netlist and every
+stage database before it are identical too.
+
+Repair
+------
+
+.. list-table:: Repair rounds, held route of the changed nets, then the held check
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Route of the changed nets
+     - Held check and route again
+   * - functional
+     - 1 clock pin moved to a nearer leaf (``s3_desc[137]_reg``, 72.6 ps
+       at SS, 38.1 um from its leaf buffer, now 8.4 um); 21 cells added
+       (18 hold buffers)
+     - 45 nets, 0 violations, 361 s for the round
+     - 3 markers (M2 and M3 corner spacing, among them the moved leaf
+       against ``s2_desc[93]``); 6 nets routed again in 122 s; second
+       check passes
+   * - shift
+     - 5 hold buffers at the ports
+     - 10 nets, 0 violations
+     - 5 markers (4 M4 end-of-line at ``scan_in[3]``, 1 M3 corner spacing
+       ``scan_in[13]``/``scan_in[8]``); 4 nets routed again in 47 s;
+       second check passes
+
+In the first start (commit 0875052, later 2b6e01e) the route again also
+freed every net whose wire came within 0.2 um of a check marker: the
+functional round's 3 markers freed 28 more nets, and the next check found
+11 markers. Commit 9d45e0e frees neighbours only at the router's own
+violations, and the run above converged in one round in both modes.
+
+The flow's extracted timing of the repaired route: setup +25.8 ps at SS,
+hold +5.2 ps at FF in both modes, +7.2 ps at SS in shift mode.
+
+Sign-off of vlt
+---------------
+
+``signoff run signoff/vlt.toml --out build/signoff/vlt -j 12`` (from ``make
+signoff``), about 17 minutes::
+
+    SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Sign-off figures of vlt, run release-1.0
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack
+     - +25.8 ps func SS (+265.1 TT, +327.5 FF); shift +3,637 ps SS
+   * - hold slack
+     - +5.2 ps func FF, +5.2 ps shift FF, +7.2 ps shift SS
+   * - clock slew
+     - 40.0 ps worst sink at TT (limit 60)
+   * - clock skew, port skew
+     - 98.4 ps; 58.4 ps
+   * - router violations, DRC
+     - 0; 0 (33,338 markers in 14 stock rules not judged)
+   * - IR drop
+     - 1.18% (8.3 mV)
+   * - power on the bench workload
+     - 109.7 mW, 97.3 mW of it in the macros
+   * - cells
+     - 35,657 after synthesis, 40,084 placed (1,841 hold buffers), 7,645
+       registers
+   * - utilization
+     - 60.3%
+   * - coverage, mutants
+     - 99.7% of lines, 99.5% of branches; 100% of mutants, 95% in control
+
+Own reports and simulations on the final database (``make reports``,
+``make scan-sim reset-sim formal``, all from ``make signoff``):
+
+- Clock: core_clk skew 75.6 ps SS and 45.0 ps FF over 7,372 registers;
+  macro clock lead on the core_clk mean 19.6 to 48.9 ps SS.
+- Area: LVT 94.8%, RVT 5.0%, SLVT 0.2% (83 cells) of the logic cells;
+  60.3% of the core with macros, taps and logic.
+- Hold buffers: 1,841 in 1,810 chains (884 on scan links, 612 core to core,
+  311 at ports, 3 core to csr).
+- Shift simulation: 16 of 16 chains pass (7,639 scan flops). Reset
+  simulation: no control output unknown after both resets together or after
+  the csr reset alone. Formal: the load_first mutant is equivalent, and the
+  negative case fails, as it must.
+
+Kit-update ECO and sign-off of vlt_eco
+--------------------------------------
+
+ECO_SECTION
+
+Views
+-----
+
+VIEWS_SECTION
+
+Release runs
+------------
+
+RELEASE_SECTION

@@ -11,57 +11,53 @@ cycles later. Software reaches every table through an AXI4-Lite port. The
 block is implemented flat on ASAP7 at 943 ps (1.06 GHz at SS, 0.63 V, 100 C)
 with 18 SRAM macros.
 
-![Routed vlt](runs/img/full-p1.png)
+![Routed vlt](runs/img/release-1.0.png)
 
-*The finished block of run full-p1, cells and macros without wires:
+*The finished block of run release-1.0, cells and macros without wires:
 translation and MAC banks along the north edge, counters and membership
 along the south, the descriptor crossing west to east through the central
 band. The power grid is drawn in runs/img/grid-g2.png.*
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off ran on run full-p1
-(runs/full-p1.rst): the frozen RTL through detailed routing with the
-scripts of commit 5439508, then post-route repair and finish with those of
-commit dfbf7b0, as `make` now builds it. Its verdict was `SIGNOFF FAIL vlt
-(not signed off): 25 passed; failed: routing, drc; open: clocks`.
+**`vlt` is signed off.** `make signoff` on a fresh clone with an empty
+build folder (run release-1.0, runs/release-1.0.rst) ended
+`SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`. The figures below come from that run: stages to the
+detailed route with the scripts of commit f20ff59, the rest with those of
+commit 9d45e0e (nothing before the route changed between the two).
 
-- Slack passes in both modes at SS, TT and FF (setup +25.8 ps, hold +5.2 ps),
-  and so do LVS, IR, electrical, power and the gate-level bench.
-- The repair stage now routes only the nets it changed, against the others
-  held as special wiring, in minutes instead of hours. The router missed 7
-  rule violations where the new routes meet held wires (M3 corner spacing,
-  M4 end-of-line), which sign-off's routing check and deck found. They stand
-  in signoff/pending, and the fix is still open.
-- Clock slew at one sink is 65.0 ps at TT against 60 ps, on the leaf of a
-  gated clock whose 7 flops spread over 55 um.
-
-Before the repair, the same route signed off `SIGNOFF OPEN` with 26 checks
-passing and slack and clocks open (hold -4.5 ps func FF, -46.7 ps shift SS).
-The detailed route ends clean but takes about two hours of 12 threads,
-against the goal of well under an hour on 8 (runs/route-probe.rst).
+ECO_STATUS
 
 RTL freeze is declared at commit 8177146: 35,675 cells after synthesis
 (33,444 logic cells, 2,211 buffers, 7,645 flops, 113 clock gates, 18 macros)
-and 4,953 um2 of cell area. From here an RTL change needs a reason from a
-report, a review or a failing test. The die outline is fixed with it
-(`OUTLINE`, 221.238 x 138.240 um), and so are the bump sites of the power
-sources. No RTL changed in this session.
+and 4,953 um2 of cell area. The die outline is fixed with it (`OUTLINE`,
+221.238 x 138.240 um), and so are the bump sites of the power sources. No
+RTL changed after it.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | `vlt`, run release-1.0 | `vlt_eco`, run release-1.0 |
 |---|---|---|---|
-| Throughput | at least 1.06 G descriptors/s | 1.0604 | bench `test=workload` |
-| Latency | at most 12 cycles | 8 cycles, fixed | bench, every run |
-| Cell count | at most 72,000 (locked; about 48,000 in the requirements' estimate) | 35,675 after synthesis, 40,084 placed and routed (with 1,841 hold buffers), without taps and fill | full-p1 |
-| Starting utilization | 56% | 55.9% at synthesis, 60.3% of the core routed (macros, taps and logic) | full-p1 |
-| Outline | 1.6:1, at most 30,584 um2 | 221.238 x 138.240 um (30,584 um2), frozen | full-p1 |
-| Static IR drop | 3% per rail | sign-off: 1.18% (8.3 mV); own analysis: 1.65% VDD and 1.41% VSS at the floorplan, 2.77% and 2.43% with the cells at their Liberty power after the tree | full-p1; grid-g2 |
-| Setup and hold, both modes, SS, TT and FF | met | met: setup +25.8 ps func SS, hold +5.2 ps at FF in both modes, +7.2 ps shift SS | full-p1 |
-| Routing | clean, router to its end | the route was clean after 7 iterations (6,989 s on 12 threads); after repair 7 router-rule markers and 2 M3.S.6 deck markers at the repair's routes; LVS clean | full-p1 |
-| Clock slew | at most 60 ps at a sink | 65.0 ps at one sink at TT, the others within | full-p1 |
-| SLVT share | at most 32% of cells | 82 of 40,058 cells (0.2%), before repair | full-p1 |
-| Power | own budget 167 mW (126.8 mW macros at their upper bound, 40 mW cells) | 109.7 mW on the bench workload, 97.3 mW of it in the macros | full-p1 |
-| ECO | no banned cell, under 8% changed | scripts written (`make kit-eco`, scripts/eco.mk); not run on a signed-off database, since none exists | |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | ECO_VERDICT |
+| Throughput | at least 1.06 G descriptors/s | 1.0604 (bench `test=workload`) | same RTL |
+| Latency | at most 12 cycles | 8 cycles, fixed | same RTL |
+| Cell count | at most 72,000 (locked; about 48,000 in the requirements' estimate) | 35,657 after synthesis, 40,084 placed (1,841 hold buffers), without taps and fill | ECO_CELLS |
+| Starting utilization | 56% | 55.9% at synthesis, 60.3% of the core routed (macros, taps and logic) | ECO_UTIL |
+| Outline | 1.6:1, at most 30,584 um2 | 221.238 x 138.240 um (30,584 um2), frozen | unchanged |
+| Static IR drop | 3% per rail | 1.18% (8.3 mV) at sign-off | ECO_IR |
+| Setup, both modes, SS, TT and FF | met | +25.8 ps func SS | ECO_SETUP |
+| Hold, both modes, SS, TT and FF | met | +5.2 ps func and shift FF, +7.2 ps shift SS | ECO_HOLD |
+| Routing and DRC | clean, router to its end | 0 router violations, 0 deck markers in the judged rules; LVS clean | ECO_ROUTING |
+| Clock slew | at most 60 ps at a sink | 40.0 ps at TT | ECO_SLEW |
+| SLVT share | at most 32% of cells | 83 of 40,084 logic cells (0.2%) | ECO_SLVT |
+| Power | own budget 167 mW (126.8 mW macros at their upper bound, 40 mW cells) | 109.7 mW on the bench workload, 97.3 mW of it in the macros | ECO_POWER |
+| ECO | no banned cell, under 8% of the cells changed | - | ECO_CHANGE |
+
+What sign-off did not judge, by its own notes: the deck ran on 65 of the
+die's 322 windows (another `--seed` draws others); ASAP7 has no LVS deck,
+so LVS traced the GDS's metal and vias to the cells' pins and extracted no
+device; the macros are black boxes taken as their LEF pins, with typical
+timing views only, so paths through them, their power and the IR drop are
+estimates; power leaves out glitches.
 
 ## What is closed and what is open
 
@@ -79,39 +75,32 @@ Closed:
 - RTL freeze (above).
 - Scan: 16 chains, stitched by location at placement and again by clock leaf
   after the tree; a shift simulation through every chain and a four-state
-  reset simulation, each with a negative test, in CI on the placed netlist.
+  reset simulation, each with a negative test, in CI on the placed netlist
+  and in `make signoff` on the final one.
 - The power grid: rails fed by M5 columns 7 um apart, macros by M5 straps
   with multi-cut stacks from M8, 2 um M8 and M9 straps. The floorplan check
   holds the rail feed and the macro clock pins, each with a bad case in CI,
   and the grid analysis stops on a load off its supply (also in CI).
 - Flow timing: the flow's extraction, timed one mode and corner a session,
-  equals sign-off's WNS in all eight figures (func and shift, setup and hold,
-  SS and FF) on sign-off's own database of run full-e32a
-  (runs/timing-match.rst).
-- Kit update (`make kit-eco`, `make check-kit-eco` with its negative test)
-  and hand-off views (`make views`, `make check-views` with its negative
-  test), both run on development copies.
-- Detailed routing of the new grid, clean to the router's end, and sign-off
-  of the routed block for routing, LVS, DRC, IR, setup, electrical, power
-  and the gate-level bench (run full-p1).
-- Post-route repair of hold and shift hold, timed on extracted parasitics,
-  whose extracted slack equals sign-off's in the four figures compared
-  (setup at SS, hold at FF in both modes, shift hold at SS; run full-p1).
+  equals sign-off's WNS (runs/timing-match.rst, and again in run
+  release-1.0).
+- Post-route repair (issue 8): setup, hold, slew and shift hold on the
+  routed database, a far clock sink moved to a nearer leaf, and only the
+  changed nets routed, against the others held as special wiring. The
+  router does not apply corner spacing and end-of-line rules against held
+  wiring, so its own check then runs in a fresh session around the routed
+  nets, and the nets of every marker where they meet others are routed
+  again (runs/repair-p2.rst, `make held-check`, seen to fail on run
+  full-p1's database).
+- `vlt` closure: `make signoff` from a fresh clone gives SIGNOFF PASS, with
+  scan-sim, reset-sim, formal and the clock, area and hold reports passing
+  on the final database (run release-1.0). signoff/pending is empty.
+- Kit update (`make kit-eco`, `make check-kit-eco` with its negative test).
+CLOSED_EXTRA
 
 Open:
 
-- The 7 router-rule markers and 2 deck markers that the repair stage's
-  route of the changed nets left beside held wires. The router's own
-  `check_drc` on the restored database names all 7 (among 460 markers), so
-  a reroute of the nets of those markers that touch a changed net is the
-  next step.
-- The clock slew sink above.
-- The router's pace: about two hours of 12 threads for a clean route. The
-  stacks from the rails to the M5 columns cost about a quarter of the
-  router's time in the dense rows, and the M2 markers at the cells' pins,
-  which do not come from the grid, most of the rest (runs/route-probe.rst).
-- The ECO (`vlt_eco`), its sign-off, release 1.0 and the views of a
-  signed-off database.
+OPEN_LIST
 
 ## Verification
 
