@@ -257,20 +257,22 @@ and under 8% of the standard-cell instances changed. Its figures are in the
 README and in runs/. The views of ``vlt_eco`` are the ones timed against the
 updated kit.
 
-Not signed off
+Sign-off state
 --------------
 
-Until one full sign-off run passes, every miss stands in ``signoff/pending``
-with its figure and cause, and the README says which database the views come
-from and what is closed and open. Before taking the views, integration should
-read the checks that touch it: ``slack`` and ``electrical`` (timing and buffers
-at the ports), ``ir`` (drop at the bump phase above), and ``drc``, ``lvs`` and
-``routing`` (the GDS).
+``vlt`` is signed off: ``make signoff`` on a fresh clone ended ``SIGNOFF PASS
+vlt: 29 passed`` (run release-1.0, whose record and the README give the
+figures), with nothing in ``signoff/pending``. Its own notes say what it did
+not judge, and integration should read them before taking the views: the
+deck ran on 65 of the die's 322 windows; LVS traced the GDS's metal and vias
+to the cells' pins and extracted no device, since ASAP7 has no LVS deck; the
+macros are black boxes with typical timing views only, so paths through
+them, their power and the IR drop are estimates.
 
-The last whole run (run full-p1) left three items open, all on the block's
-own timing: hold at FF on 7 address inputs of one translation macro
-(-4.5 ps), shift-mode hold at ``csr_rst_n`` and the ``scan_in`` ports
-(-46.7 ps at SS), and the clock slew at one sink at TT (65.0 ps against
-60 ps). The shift-mode miss sits on the ports' own paths, so a top that
-drives ``scan_in`` or ``csr_rst_n`` later than the budget in the shift SDC
-sees less of it. Routing, LVS, DRC, IR, setup and the port buffers passed.
+``vlt_eco``, the database after the kit update, is not signed off: its ECO
+was still routing its changed nets at the end of the release run, and its
+views have not been built. Until it is, the views of ``vlt`` are the only
+ones, and they are timed with the kit as installed, not with the update's
+10% more wire capacitance, which cost the functional mode's worst path
+about 33 ps of setup at SS in the flow's extraction (from +25.8 to -7.0 ps
+before the ECO's repair).

@@ -168,11 +168,34 @@ records beside this table give the cause and fix of each.
      - rail stacks 24% of the CPU, M2 markers from the rows
      - -
      - route-probe
+   * - repair-p2
+     - 85cf17c to 2b6e01e (repair and ECO)
+     - repair of run full-p1's route with the held check; sign-off's routing, drc and clocks only; three development ECOs
+     - +25.8 ps (flow, func SS); ECO -7.0 ps with the updated rules
+     - 0
+     - +5.2 ps func FF, +7.2 ps shift SS (flow)
+     - 0
+     - one M2 corner spacing marker that the check missed by a name-reading fault, mended in 9b1b592
+     - 40,084 cells
+     - repair-p2
+   * - release-1.0
+     - f20ff59 to the route, 9d45e0e after it
+     - make signoff from a fresh clone: vlt SIGNOFF PASS; ECO ECO_ROW
+     - +25.8 ps (sign-off, func SS)
+     - 0
+     - +5.2 ps func and shift FF, +7.2 ps shift SS
+     - 0
+     - 0 router, 0 deck markers in the judged rules
+     - 60.3% of 30,464 um2, 40,084 cells, 1,841 hold buffers
+     - release-1.0
 
 CI on a clean clone
 -------------------
 
 ``make ci`` on a fresh clone with an empty build folder passed all ten steps
+at commit 11c9e14 in 24 minutes (``ci: 10 passed, 0 failed``, 3 flow threads
+beside the release run's 12-thread ECO; the commits after it change only
+documents, run records and signoff/pending). It passed all ten steps
 at commit dfbf7b0 in 24 minutes (``ci: 10 passed, 0 failed``, 4 flow
 threads and 4 function jobs; the commits after it change only documents,
 run records and signoff/pending). It passed at commit 5439508 in 23 minutes (``ci: 10 passed, 0 failed``, 2 flow threads

@@ -116,12 +116,40 @@ Own reports and simulations on the final database (``make reports``,
 Kit-update ECO and sign-off of vlt_eco
 --------------------------------------
 
-ECO_SECTION
+``make signoff`` went on to ``make signoff-eco`` with 12 threads for the
+ECO's routes. It had not finished when this record was written; the state
+below is the last that was read.
+
+- Kit copy: ``make kit-eco`` wrote the updated copy (51 banned cells taken
+  out of its Liberty; 2,005 rule rows and 9 setRC.tcl values of M1 to M7 at
+  x1.10), and ``make check-kit-eco`` passed on it.
+- Swap: no banned instance. The design holds no SLVT flip-flop, latch or
+  clock gate and no 333 gate.
+- Functional round, with the updated rules: before repair, setup -7.0 ps
+  at SS. The round added 11 cells and resized or moved 38 (39 nets
+  changed). Its held route stayed at 3 violations from the sixth
+  iteration and stopped at the twentieth.
+- Held rounds: the first check read those 3 and found 53 markers where the
+  routed nets met held ones; the route again of 64 nets and 29 near the
+  violations took 837 s and ended with 0 violations. The second check
+  found 39 markers (55 nets). ECO_ROUNDS
+
+The held rounds converge slowly here: each route again of a few dozen nets
+meets other held wires, where the router applies no corner spacing or
+end-of-line rule. The repair stage of ``vlt`` changed fewer nets and
+converged in one round.
 
 Views
 -----
 
-VIEWS_SECTION
+``make views`` in the clone (moved to commit 0e16bdb, which adds only the
+``views-eco`` target) after the sign-off of ``vlt`` wrote the 11
+views of build/vlt/6_final.odb (sha256 a8bcdd3891ce), each corner in a
+session of its own, and its check passed::
+
+    check_views: PASS build/vlt/views: 11 views from build/vlt/6_final.odb (sha256 a8bcdd3891ce), 655 pins alike in 6 views
+
+The views of ``vlt_eco`` (``make views-eco``) wait for the ECO database.
 
 Release runs
 ------------

@@ -125,21 +125,9 @@ was stopped unfinished to free the cores. A first form that freed every
 net whose guides came within 1 um of the marker freed 70 nets and was
 slow; it was stopped too.
 
-.. list-table:: Development ECOs on this database, flow's extraction with the updated rules
-   :header-rows: 1
-
-   * - ECO
-     - Functional round
-     - Setup SS, routed
-     - Hold FF
-     - Slew over the limit
-   * - first
-     - 5 cells added, 3 resized
-     - -7.0 ps
-     - +6.1 ps
-     - 5 pins on the ``scan_mode`` buffer's net
-   * - second
-     - ECO2_ROUND
-     - ECO2_SETUP
-     - ECO2_HOLD
-     - ECO2_SLEW
+- Third ECO (commit 2b6e01e, then the held check of 9d45e0e for its later
+  rounds): the functional round added 11 cells and resized or moved 38,
+  and its held route ended at 3 violations after 20 iterations, with a
+  warning. The first held check read those 3 and found 54 markers where
+  the 65 routed nets met held ones. We stopped it there to free the cores
+  for the release run, whose own ECO is recorded in runs/release-1.0.rst.

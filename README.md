@@ -27,7 +27,12 @@ levels, faults`. The figures below come from that run: stages to the
 detailed route with the scripts of commit f20ff59, the rest with those of
 commit 9d45e0e (nothing before the route changed between the two).
 
-ECO_STATUS
+**`vlt_eco` is not signed off yet.** The kit-update ECO ran from the signed
+database in the same `make signoff` and had not finished at the end of
+this session: its functional round's held route left 3 violations and then
+53 and 39 markers where the routed nets met held wires, and the held rounds
+were still converging (runs/release-1.0.rst). Release 1.0 is therefore not
+tagged.
 
 RTL freeze is declared at commit 8177146: 35,675 cells after synthesis
 (33,444 logic cells, 2,211 buffers, 7,645 flops, 113 clock gates, 18 macros)
@@ -37,20 +42,20 @@ RTL changed after it.
 
 | Target | Limit | `vlt`, run release-1.0 | `vlt_eco`, run release-1.0 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | ECO_VERDICT |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | not finished |
 | Throughput | at least 1.06 G descriptors/s | 1.0604 (bench `test=workload`) | same RTL |
 | Latency | at most 12 cycles | 8 cycles, fixed | same RTL |
-| Cell count | at most 72,000 (locked; about 48,000 in the requirements' estimate) | 35,657 after synthesis, 40,084 placed (1,841 hold buffers), without taps and fill | ECO_CELLS |
-| Starting utilization | 56% | 55.9% at synthesis, 60.3% of the core routed (macros, taps and logic) | ECO_UTIL |
+| Cell count | at most 72,000 (locked; about 48,000 in the requirements' estimate) | 35,657 after synthesis, 40,084 placed (1,841 hold buffers), without taps and fill | 11 cells added, 38 resized or moved in the functional round |
+| Starting utilization | 56% | 55.9% at synthesis, 60.3% of the core routed (macros, taps and logic) | not measured |
 | Outline | 1.6:1, at most 30,584 um2 | 221.238 x 138.240 um (30,584 um2), frozen | unchanged |
-| Static IR drop | 3% per rail | 1.18% (8.3 mV) at sign-off | ECO_IR |
-| Setup, both modes, SS, TT and FF | met | +25.8 ps func SS | ECO_SETUP |
-| Hold, both modes, SS, TT and FF | met | +5.2 ps func and shift FF, +7.2 ps shift SS | ECO_HOLD |
-| Routing and DRC | clean, router to its end | 0 router violations, 0 deck markers in the judged rules; LVS clean | ECO_ROUTING |
-| Clock slew | at most 60 ps at a sink | 40.0 ps at TT | ECO_SLEW |
-| SLVT share | at most 32% of cells | 83 of 40,084 logic cells (0.2%) | ECO_SLVT |
-| Power | own budget 167 mW (126.8 mW macros at their upper bound, 40 mW cells) | 109.7 mW on the bench workload, 97.3 mW of it in the macros | ECO_POWER |
-| ECO | no banned cell, under 8% of the cells changed | - | ECO_CHANGE |
+| Static IR drop | 3% per rail | 1.18% (8.3 mV) at sign-off | not measured |
+| Setup, both modes, SS, TT and FF | met | +25.8 ps func SS | -7.0 ps func SS before repair with the updated rules (flow) |
+| Hold, both modes, SS, TT and FF | met | +5.2 ps func and shift FF, +7.2 ps shift SS | not measured |
+| Routing and DRC | clean, router to its end | 0 router violations, 0 deck markers in the judged rules; LVS clean | held rounds converging: 3 router violations, then 53 and 39 markers |
+| Clock slew | at most 60 ps at a sink | 40.0 ps at TT | not measured |
+| SLVT share | at most 32% of cells | 83 of 40,084 logic cells (0.2%) | no banned instance to swap |
+| Power | own budget 167 mW (126.8 mW macros at their upper bound, 40 mW cells) | 109.7 mW on the bench workload, 97.3 mW of it in the macros | not measured |
+| ECO | no banned cell, under 8% of the cells changed | - | not measured; no banned instance in the signed database |
 
 What sign-off did not judge, by its own notes: the deck ran on 65 of the
 die's 322 windows (another `--seed` draws others); ASAP7 has no LVS deck,
@@ -96,11 +101,24 @@ Closed:
   scan-sim, reset-sim, formal and the clock, area and hold reports passing
   on the final database (run release-1.0). signoff/pending is empty.
 - Kit update (`make kit-eco`, `make check-kit-eco` with its negative test).
-CLOSED_EXTRA
+- Hand-off views of `vlt` (`make views`, with its check and negative test):
+  built from the signed database in run release-1.0, check passed.
 
 Open:
 
-OPEN_LIST
+- Issue 9: the ECO (`vlt_eco`) and its sign-off, the views of `vlt_eco`,
+  `signoff run --release` on `vlt_eco`, and the v1.0 tag. The ECO's held
+  route of its changed nets converges slowly (above). Two changes are
+  written up for the next run and not yet tried: route again also the nets
+  whose wires pass within 0.1 um of a new, resized or moved cell, before
+  the first held route; and a smaller setup margin with a second repair
+  round on the extracted result, so that the ECO changes fewer cells.
+- The router's pace: 2 h 10 min of 12 threads for a clean route, against the
+  goal of well under an hour on 8. The stacks from the rails to the M5
+  columns cost about a quarter of the router's time in the dense rows, and
+  the M2 markers at the cells' pins, which do not come from the grid, most
+  of the rest (runs/route-probe.rst).
+- `signoff run --release` on `vlt`: RELEASE_VLT
 
 ## Verification
 
@@ -137,18 +155,19 @@ on the placed database, the floorplan check with its three bad cases, the
 supply check and the grid analysis with a bad case each, then detailed
 placement with the scan chains and both gate-level simulations with their
 negative cases on the placed netlist. It ends with a line that counts the ten
-steps passed and failed. `make ci` on a clean clone of commit dfbf7b0 passed
-all ten steps in 24 minutes (4 flow threads and 4 function jobs); the
-commits after it change only documents, run records and signoff/pending.
+steps passed and failed. `make ci` on a clean clone of commit 11c9e14 passed
+all ten steps in 24 minutes (3 flow threads); the commits after it change
+only documents, run records and signoff/pending.
 
     make signoff
 
 builds every stage to GDS, writes the clock, area and hold-buffer reports,
-runs both gate-level simulations on the final netlist and then the whole
-sign-off run, whose verdict is its last line. From a clean checkout this
-takes about three and a half hours, two of them in the detailed router, and
-has not been run whole in one command. Run full-p1 ran the same stages one
-by one.
+runs both gate-level simulations and the formal check, then the whole
+sign-off run of `vlt`, and then builds and signs off the ECO (`make
+signoff-eco`). Its exit status fails if either sign-off fails. In run
+release-1.0 the stages to global route took 28 minutes, the detailed router
+2 h 10 min on 12 threads, the repair rounds and finish about 20 minutes and
+the sign-off of `vlt` 17 minutes on 12 cores.
 
 Stage targets: `make synth`, `make floorplan` (with `make ir`, `make
 ir-shifted`, `make ir-placed` and `make grid-image`), `make gpl`, `make
@@ -157,16 +176,20 @@ place`, `make cts`, `make grt`, `make route`, `make repair`, `make finish`
 reports`. Each stage writes a database under build/vlt (`BLOCK=name`
 for build/name, and `signoff run ... -D build=build/name` to judge it) and is
 redone only when the content of its inputs changes. `NUM_THREADS` pins the
-thread count (4 by default), and `ROUTE_THREADS` that of the detailed router
-and the repair stage (8).
+thread count of the stages (8 by default), and `ROUTE_THREADS` that of the
+detailed router and the repair rounds (12); a run repeats exactly only at
+the same counts. `make held-check HELD_CHECK_DATABASE=... HELD_CHECK_NETS=...`
+runs the repair stage's check where routed nets meet held wires alone.
 
 Other targets: `make formal`; `make kit-eco` (the updated kit under
 build/kit-eco) with `make check-kit-eco`, `make test-check-kit-eco` and `make
 kit-eco-rc`; `make views` (GDS, LEF abstract, Liberty and SPEF at SS and FF,
-netlist and SDCs of a database, under build/vlt/views, with a manifest) with
-`make check-views` and `make test-check-views`; `make eco` (the kit-update
-ECO of build/vlt/6_final.odb into build/vlt_eco) with `make check-eco`,
-`make test-check-eco` and `make signoff-eco`.
+netlist and SDCs of a database, each corner in a session of its own, under
+build/vlt/views, with a manifest) and `make views-eco` (the same for the ECO
+database, with the updated kit, under build/vlt_eco/views), with `make
+check-views` and `make test-check-views`; `make eco` (the kit-update ECO of
+build/vlt/6_final.odb into build/vlt_eco) with `make check-eco`, `make
+test-check-eco` and `make signoff-eco`.
 
 ## Tools
 
