@@ -269,10 +269,11 @@ to the cells' pins and extracted no device, since ASAP7 has no LVS deck; the
 macros are black boxes with typical timing views only, so paths through
 them, their power and the IR drop are estimates.
 
-``vlt_eco``, the database after the kit update, is not signed off: its ECO
-was still routing its changed nets at the end of the release run, and its
-views have not been built. Until it is, the views of ``vlt`` are the only
-ones, and they are timed with the kit as installed, not with the update's
-10% more wire capacitance, which cost the functional mode's worst path
-about 33 ps of setup at SS in the flow's extraction (from +25.8 to -7.0 ps
-before the ECO's repair).
+``vlt_eco``, the database after the kit update, is not signed off: its
+sign-off in run release-1.0 failed on 2 M3 corner spacing sites left by the
+ECO's route, and on its missing record row, with slack, IR, power and the
+other checks passing. Its views have not been built. Until it is signed
+off, the views of ``vlt`` are the only ones, and they are timed with the
+kit as installed, not with the update's 10% more wire capacitance, which
+took the functional mode's worst path from +25.8 to -7.0 ps of setup at SS
+before the ECO's repair (+18.1 ps after it).

@@ -180,7 +180,7 @@ records beside this table give the cause and fix of each.
      - repair-p2
    * - release-1.0
      - f20ff59 to the route, 9d45e0e after it
-     - make signoff from a fresh clone: vlt SIGNOFF PASS; ECO ECO_ROW
+     - make signoff from a fresh clone: vlt SIGNOFF PASS (and --release PASS); vlt_eco SIGNOFF FAIL on 2 M3 corner spacing sites and its missing record row
      - +25.8 ps (sign-off, func SS)
      - 0
      - +5.2 ps func and shift FF, +7.2 ps shift SS

@@ -117,8 +117,7 @@ Kit-update ECO and sign-off of vlt_eco
 --------------------------------------
 
 ``make signoff`` went on to ``make signoff-eco`` with 12 threads for the
-ECO's routes. It had not finished when this record was written; the state
-below is the last that was read.
+ECO's routes.
 
 - Kit copy: ``make kit-eco`` wrote the updated copy (51 banned cells taken
   out of its Liberty; 2,005 rule rows and 9 setRC.tcl values of M1 to M7 at
@@ -126,18 +125,66 @@ below is the last that was read.
 - Swap: no banned instance. The design holds no SLVT flip-flop, latch or
   clock gate and no 333 gate.
 - Functional round, with the updated rules: before repair, setup -7.0 ps
-  at SS. The round added 11 cells and resized or moved 38 (39 nets
-  changed). Its held route stayed at 3 violations from the sixth
-  iteration and stopped at the twentieth.
-- Held rounds: the first check read those 3 and found 53 markers where the
-  routed nets met held ones; the route again of 64 nets and 29 near the
-  violations took 837 s and ended with 0 violations. The second check
-  found 39 markers (55 nets). ECO_ROUNDS
+  at SS (+25.8 ps with the kit's rules). The round added 11 cells and
+  resized or moved 38 (39 nets changed). Its held route stayed at 3
+  violations from the sixth iteration and stopped at the twentieth (1,055 s
+  for the round).
+- Shift round: nothing to repair (hold +10.7 ps SS, +5.6 ps FF).
 
-The held rounds converge slowly here: each route again of a few dozen nets
-meets other held wires, where the router applies no corner spacing or
-end-of-line rule. The repair stage of ``vlt`` changed fewer nets and
-converged in one round.
+.. list-table:: The ECO's held rounds after its functional round
+   :header-rows: 1
+
+   * - Round
+     - Check: markers where routed nets meet others
+     - Route again
+   * - 1
+     - 53, and the route's 3 violations
+     - 64 nets and 29 within 0.2 um of the violations, 837 s, 0 violations
+   * - 2
+     - 39
+     - 55 nets, 514 s, 0 violations
+   * - 3
+     - 22
+     - 27 nets, 393 s, 0 violations
+   * - 4
+     - 4
+     - 7 nets, 151 s, 0 violations
+   * - 5
+     - 2 (M3 corner spacing: ``net3148``/``net5643`` at (61.33, 63.55) um,
+       ``_18545_``/``net5256`` at (63.74, 41.17) um)
+     - none: the loop stops after four rounds and leaves them to sign-off
+
+Each route again meets other held wires, where the router applies no
+corner spacing or end-of-line rule, so the rounds converge by about half
+each; the repair stage of ``vlt`` changed fewer nets and converged in one.
+
+The flow's timing of the ECO database, extracted with the updated rules:
+setup +18.1 ps at SS and hold +5.6 ps at FF in the functional mode, hold
++10.7 ps at SS and +5.6 ps at FF in the shift mode, and no slew or
+capacitance miss. ``make check-eco``::
+
+    PASS banned 0 of 130221 instances have one of the 51 banned masters
+    PASS macros 0 of 18 macros differ from build/vlt/6_final.odb
+
+``signoff run signoff/vlt_eco.toml`` (from ``make signoff-eco``, 12 cores,
+about 21 minutes) ended::
+
+    SIGNOFF FAIL vlt_eco (not signed off): 27 passed; failed: routing, drc, record; not applicable: antenna, rebuilt, levels, faults
+
+- routing: ``rules/Corner_Spacing/M3``, 2 markers, ``_18545_`` and
+  ``net5256`` at (63.747, 41.172) um and ``net3148`` and ``net5643`` at
+  (61.335, 63.547) um: the two that the held rounds left.
+- drc: ``rule/M3.S.6``, 2 markers at the same two sites.
+- record: runs/signoff.csv has no row for ``vlt_eco``; it needs a run of
+  its own with ``--record``.
+- Passed: slack (setup +18.1 ps, hold +5.6 ps), electrical, clocks (slew
+  42.1 ps at TT), IR (1.18%), power (110.0 mW), LVS, frozen, goals (0.12%
+  of the cells changed: 11 added, 38 resized, none moved or removed),
+  gatesim, bench and mutants. The flow's extracted figures equal
+  sign-off's. Our shift and reset simulations passed on the ECO netlist.
+
+The routing and DRC misses and the record row now stand in
+signoff/pending.
 
 Views
 -----
@@ -154,4 +201,15 @@ The views of ``vlt_eco`` (``make views-eco``) wait for the ECO database.
 Release runs
 ------------
 
-RELEASE_SECTION
+``signoff run signoff/vlt.toml --release --out build/signoff/vlt-release
+-j 3`` in the clone, after ``make signoff`` had signed ``vlt`` off, ended::
+
+    SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``--release --record`` together is refused ("CI and releases compare
+figures with the record; write it in a run of your own"), so
+runs/signoff.csv still holds run full-p1's repaired figures, against which
+this run's ``record`` check passed.
+
+``signoff run --release`` on ``vlt_eco`` was not run, since its sign-off
+failed. Release 1.0 is not tagged.

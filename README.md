@@ -27,12 +27,17 @@ levels, faults`. The figures below come from that run: stages to the
 detailed route with the scripts of commit f20ff59, the rest with those of
 commit 9d45e0e (nothing before the route changed between the two).
 
-**`vlt_eco` is not signed off yet.** The kit-update ECO ran from the signed
-database in the same `make signoff` and had not finished at the end of
-this session: its functional round's held route left 3 violations and then
-53 and 39 markers where the routed nets met held wires, and the held rounds
-were still converging (runs/release-1.0.rst). Release 1.0 is therefore not
-tagged.
+**`vlt_eco`**, the kit-update ECO of the signed database, ran in the same
+`make signoff`: no banned instance to swap, a functional repair of 49 cells
+for the 10% wider capacitance (setup -7.0 ps before, +18.1 ps after, in the
+flow's extraction with the updated rules), and five held rounds that took
+the markers where its routed nets met held wires from 53 to 2.
+Its sign-off ended `SIGNOFF FAIL vlt_eco (not signed off): 27 passed;
+failed: routing, drc, record`: the 2 markers that the held rounds left are
+2 M3 corner spacing rows and 2 M3.S.6 deck markers, and runs/signoff.csv
+has no row for `vlt_eco` yet. Slack, electrical, clocks, IR, power, LVS,
+frozen and the change goal (0.12% of the cells) pass. Release 1.0 is
+therefore not tagged.
 
 RTL freeze is declared at commit 8177146: 35,675 cells after synthesis
 (33,444 logic cells, 2,211 buffers, 7,645 flops, 113 clock gates, 18 macros)
@@ -42,20 +47,20 @@ RTL changed after it.
 
 | Target | Limit | `vlt`, run release-1.0 | `vlt_eco`, run release-1.0 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | not finished |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS | FAIL: routing and drc (2 M3 corner spacing sites), record (no row yet); 27 passed |
 | Throughput | at least 1.06 G descriptors/s | 1.0604 (bench `test=workload`) | same RTL |
 | Latency | at most 12 cycles | 8 cycles, fixed | same RTL |
-| Cell count | at most 72,000 (locked; about 48,000 in the requirements' estimate) | 35,657 after synthesis, 40,084 placed (1,841 hold buffers), without taps and fill | 11 cells added, 38 resized or moved in the functional round |
-| Starting utilization | 56% | 55.9% at synthesis, 60.3% of the core routed (macros, taps and logic) | not measured |
+| Cell count | at most 72,000 (locked; about 48,000 in the requirements' estimate) | 35,657 after synthesis, 40,084 placed (1,841 hold buffers), without taps and fill | 11 cells added, 38 resized or moved |
+| Starting utilization | 56% | 55.9% at synthesis, 60.3% of the core routed (macros, taps and logic) | 60.3% |
 | Outline | 1.6:1, at most 30,584 um2 | 221.238 x 138.240 um (30,584 um2), frozen | unchanged |
-| Static IR drop | 3% per rail | 1.18% (8.3 mV) at sign-off | not measured |
-| Setup, both modes, SS, TT and FF | met | +25.8 ps func SS | -7.0 ps func SS before repair with the updated rules (flow) |
-| Hold, both modes, SS, TT and FF | met | +5.2 ps func and shift FF, +7.2 ps shift SS | not measured |
-| Routing and DRC | clean, router to its end | 0 router violations, 0 deck markers in the judged rules; LVS clean | held rounds converging: 3 router violations, then 53 and 39 markers |
-| Clock slew | at most 60 ps at a sink | 40.0 ps at TT | not measured |
-| SLVT share | at most 32% of cells | 83 of 40,084 logic cells (0.2%) | no banned instance to swap |
-| Power | own budget 167 mW (126.8 mW macros at their upper bound, 40 mW cells) | 109.7 mW on the bench workload, 97.3 mW of it in the macros | not measured |
-| ECO | no banned cell, under 8% of the cells changed | - | not measured; no banned instance in the signed database |
+| Static IR drop | 3% per rail | 1.18% (8.3 mV) at sign-off | 1.18% |
+| Setup, both modes, SS, TT and FF | met | +25.8 ps func SS | +18.1 ps func SS (flow, updated rules; -7.0 ps before repair); sign-off +18.1 ps |
+| Hold, both modes, SS, TT and FF | met | +5.2 ps func and shift FF, +7.2 ps shift SS | +5.6 ps func and shift FF, +10.7 ps shift SS (flow); sign-off +5.6 ps |
+| Routing and DRC | clean, router to its end | 0 router violations, 0 deck markers in the judged rules; LVS clean | 2 M3 corner spacing markers left by the held rounds (53, 39, 22, 4, 2); sign-off: routing and drc fail on these 2 |
+| Clock slew | at most 60 ps at a sink | 40.0 ps at TT | 42.1 ps at TT |
+| SLVT share | at most 32% of cells | 83 of 40,084 logic cells (0.2%) | no banned instance (`make check-eco`) |
+| Power | own budget 167 mW (126.8 mW macros at their upper bound, 40 mW cells) | 109.7 mW on the bench workload, 97.3 mW of it in the macros | 110.0 mW |
+| ECO | no banned cell, under 8% of the cells changed | - | 0 banned instances, 18 macros unmoved (`make check-eco`); 0.12% of the cells changed (11 added, 38 resized) at sign-off |
 
 What sign-off did not judge, by its own notes: the deck ran on 65 of the
 die's 322 windows (another `--seed` draws others); ASAP7 has no LVS deck,
@@ -103,22 +108,24 @@ Closed:
 - Kit update (`make kit-eco`, `make check-kit-eco` with its negative test).
 - Hand-off views of `vlt` (`make views`, with its check and negative test):
   built from the signed database in run release-1.0, check passed.
+- `signoff run --release` on `vlt`: SIGNOFF PASS (run release-1.0).
 
 Open:
 
-- Issue 9: the ECO (`vlt_eco`) and its sign-off, the views of `vlt_eco`,
-  `signoff run --release` on `vlt_eco`, and the v1.0 tag. The ECO's held
-  route of its changed nets converges slowly (above). Two changes are
-  written up for the next run and not yet tried: route again also the nets
-  whose wires pass within 0.1 um of a new, resized or moved cell, before
-  the first held route; and a smaller setup margin with a second repair
-  round on the extracted result, so that the ECO changes fewer cells.
+- Issue 9: the sign-off of `vlt_eco` (2 M3 corner spacing sites that the
+  held rounds left after their fourth round, as rows of signoff/pending; and
+  a `--record` run for its row of runs/signoff.csv), the views of
+  `vlt_eco`, `signoff run --release` on `vlt_eco`, and the v1.0 tag. The
+  held rounds took the markers from 53 to 2 by about half a round, so more
+  rounds, or routing again also the nets whose wires pass within 0.1 um of
+  a new or resized cell before the first held route, are the next things
+  to try; neither was run.
 - The router's pace: 2 h 10 min of 12 threads for a clean route, against the
   goal of well under an hour on 8. The stacks from the rails to the M5
   columns cost about a quarter of the router's time in the dense rows, and
   the M2 markers at the cells' pins, which do not come from the grid, most
   of the rest (runs/route-probe.rst).
-- `signoff run --release` on `vlt`: RELEASE_VLT
+
 
 ## Verification
 
