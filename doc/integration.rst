@@ -262,7 +262,7 @@ Sign-off state
 
 ``vlt`` is signed off: ``make signoff`` on a fresh clone ended ``SIGNOFF PASS
 vlt: 29 passed`` (run release-1.0, whose record and the README give the
-figures), with nothing in ``signoff/pending``. Its own notes say what it did
+figures), with no row for ``vlt`` in ``signoff/pending``. Its own notes say what it did
 not judge, and integration should read them before taking the views: the
 deck ran on 65 of the die's 322 windows; LVS traced the GDS's metal and vias
 to the cells' pins and extracted no device, since ASAP7 has no LVS deck; the

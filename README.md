@@ -104,7 +104,7 @@ Closed:
   full-p1's database).
 - `vlt` closure: `make signoff` from a fresh clone gives SIGNOFF PASS, with
   scan-sim, reset-sim, formal and the clock, area and hold reports passing
-  on the final database (run release-1.0). signoff/pending is empty.
+  on the final database (run release-1.0). signoff/pending holds no row for `vlt`.
 - Kit update (`make kit-eco`, `make check-kit-eco` with its negative test).
 - Hand-off views of `vlt` (`make views`, with its check and negative test):
   built from the signed database in run release-1.0, check passed.
