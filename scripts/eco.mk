@@ -7,6 +7,8 @@ ECO_START_DIR = $(patsubst %/,%,$(dir $(ECO_START)))
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_THREADS ?= $(NUM_THREADS)
 ECO_ROUTE_THREADS ?= $(ROUTE_THREADS)
+# The held rounds' macro and their count (scripts/repair.mk).
+ECO_HELD := scripts/repair.mk
 ECO_SETUP := flow/eco/setup.tcl $(LIBRARY) $(ROUTE_LIBRARY) flow/lib/extract.tcl $(KIT_ECO_DIR)/lib/SS.list $(KIT_ECO_DIR)/dont_use.txt
 ECO_ENV := BUILD=$(ECO_BUILD) KIT_ECO_DIR=$(KIT_ECO_DIR)
 ECO_LOG = $(ECO_BUILD)/logs/$(basename $(notdir $@)).log
@@ -19,7 +21,7 @@ ECO_ROUTE_OPENROAD = $(ECO_ENV) NUM_THREADS=$(ECO_ROUTE_THREADS) openroad -no_in
 # SWAP
 # Every banned instance takes an allowed cell of the same function.
 $(ECO_STAMPS)/swap: FORCE | $(ECO_START) $(STAMPS)/kit-eco.written
-	$(call stamp,$(ECO_START) flow/eco/swap.tcl $(LIBRARY) $(ROUTE_LIBRARY) $(REPAIR_LIBRARY) $(KIT_ECO_DIR)/banned.txt,)
+	$(call stamp,$(ECO_START) flow/eco/swap.tcl $(LIBRARY) $(ROUTE_LIBRARY) $(REPAIR_LIBRARY) $(ECO_HELD) $(KIT_ECO_DIR)/banned.txt,rounds $(HELD_ROUNDS))
 
 $(ECO_BUILD)/7_1_swap.odb: $(ECO_STAMPS)/swap
 	@mkdir -p $(ECO_BUILD)/logs
@@ -45,14 +47,14 @@ ECO_REPAIR = $(ECO_ENV) NUM_THREADS=$(ECO_ROUTE_THREADS) REPAIR_OUTPUT=$@ \
   openroad -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit flow/eco/repair.tcl > $(ECO_LOG) 2>&1 || $(ECO_FAILED)
 
 $(ECO_STAMPS)/func: FORCE | $(ECO_BUILD)/7_1_swap.spef
-	$(call stamp,$(ECO_BUILD)/7_1_swap.odb $(ECO_BUILD)/7_1_swap.spef flow/eco/repair.tcl $(ECO_SETUP) $(REPAIR_LIBRARY) constraints/vlt_func.sdc,)
+	$(call stamp,$(ECO_BUILD)/7_1_swap.odb $(ECO_BUILD)/7_1_swap.spef flow/eco/repair.tcl $(ECO_SETUP) $(REPAIR_LIBRARY) $(ECO_HELD) constraints/vlt_func.sdc,rounds $(HELD_ROUNDS))
 
 $(ECO_BUILD)/7_2_func.odb: $(ECO_STAMPS)/func
 	ECO_MODE=func REPAIR_INPUT=$(ECO_BUILD)/7_1_swap.odb REPAIR_SPEF=$(ECO_BUILD)/7_1_swap.spef $(ECO_REPAIR)
 	$(call held_fix,$@,$(basename $@).routed,$(ECO_BUILD)/reports/7_2_func_drc.rpt,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_2_func.rpt)
 
 $(ECO_STAMPS)/shift: FORCE | $(ECO_BUILD)/7_2_func.spef
-	$(call stamp,$(ECO_BUILD)/7_2_func.odb $(ECO_BUILD)/7_2_func.spef flow/eco/repair.tcl $(ECO_SETUP) $(REPAIR_LIBRARY) constraints/vlt_shift.sdc,)
+	$(call stamp,$(ECO_BUILD)/7_2_func.odb $(ECO_BUILD)/7_2_func.spef flow/eco/repair.tcl $(ECO_SETUP) $(REPAIR_LIBRARY) $(ECO_HELD) constraints/vlt_shift.sdc,rounds $(HELD_ROUNDS))
 
 $(ECO_BUILD)/7_3_shift.odb: $(ECO_STAMPS)/shift
 	ECO_MODE=shift REPAIR_INPUT=$(ECO_BUILD)/7_2_func.odb REPAIR_SPEF=$(ECO_BUILD)/7_2_func.spef $(ECO_REPAIR)

@@ -5,6 +5,7 @@
 # extraction. The repaired database is then timed in both modes.
 EXTRACT_LIBRARY := flow/lib/extract.tcl $(ROUTE_LIBRARY)
 REPAIR_LIBRARY := flow/lib/changed_route.tcl flow/lib/held_check.tcl flow/lib/held_reroute.tcl
+HELD_ROUNDS ?= 8
 REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 # WHERE ROUTED NETS MEET HELD WIRES
@@ -13,9 +14,14 @@ REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -th
 # The nets of each marker that names a routed net and another net, and of
 # each violation in the route's own report, are routed again in a session
 # of their own (flow/lib/held_reroute.tcl), with the nets near each router
-# violation, until the check passes or four rounds have run. Router
-# violations left after the fourth round fail the stage; check markers
-# left then are reported, and sign-off's routing and DRC checks judge them.
+# violation, until the check passes or HELD_ROUNDS rounds of routing again
+# have run. Router violations left after the last round fail the stage;
+# check markers left then are reported, and sign-off's routing and DRC
+# checks judge them. Each round took about half of the markers away in run
+# release-1.0, and the ECO's functional stage still had 2 after four
+# rounds, which one more round of routing again cleared (runs/release-eco.rst).
+# vlt's stages ended after one round, so the count does not change them,
+# and their stamps do not list this file; the ECO's stamps do.
 # Arguments: the database, written back in place; the file of routed nets
 # that the stage wrote; the stage's router report; the setup script; the
 # openroad command; the stage report.
@@ -30,11 +36,11 @@ define held_fix
 	  fi; \
 	  grep -q '^held_check: FOUND' $$out/check.log || { tail -20 $$out/check.log; exit 1; }; \
 	  grep '^held_check\|^FAIL' $$out/check.log | sed "s/^/round $$round: /" | tee -a $(6); \
-	  if [ $$round -gt 4 ]; then \
+	  if [ $$round -gt $(HELD_ROUNDS) ]; then \
 	    if grep -q '^FAIL router' $$out/check.log; then \
-	      echo "held_fix: the router's violations are left after 4 rounds" | tee -a $(6); exit 1; \
+	      echo "held_fix: the router's violations are left after $(HELD_ROUNDS) rounds" | tee -a $(6); exit 1; \
 	    fi; \
-	    echo "held_fix: markers are left after 4 rounds; sign-off's routing and DRC checks judge them" | tee -a $(6); break; \
+	    echo "held_fix: markers are left after $(HELD_ROUNDS) rounds; sign-off's routing and DRC checks judge them" | tee -a $(6); break; \
 	  fi; \
 	  REROUTE_DATABASE=$(1) REROUTE_NETS_FILE=$$out/nets.txt REROUTE_BOXES=$$out/boxes.txt REROUTE_REPORT=$$out/drc.rpt \
 	    REROUTE_SETUP=$(4) $(5) flow/lib/held_reroute.tcl > $$out/reroute.log 2>&1 || { tail -20 $$out/reroute.log; exit 1; }; \
