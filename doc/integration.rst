@@ -254,26 +254,40 @@ modes at SS and FF, and routes incrementally. Only new and resized cells may
 move. The outline, the pins and the macros stay where they are, so the pin
 table above holds for both databases. Its own targets are no banned instance
 and under 8% of the standard-cell instances changed. Its figures are in the
-README and in runs/. The views of ``vlt_eco`` are the ones timed against the
-updated kit.
+README and in runs/. In run release-eco it swapped no instance, since the
+signed database held none of the banned cells, added 11 cells and resized 38
+for the wider capacitance, and routed 206 nets again: 0.12% of the
+standard-cell instances changed. The views of ``vlt_eco`` are the ones timed
+against the updated kit.
 
 Sign-off state
 --------------
 
-``vlt`` is signed off: ``make signoff`` on a fresh clone ended ``SIGNOFF PASS
-vlt: 29 passed`` (run release-1.0, whose record and the README give the
-figures), with no row for ``vlt`` in ``signoff/pending``. Its own notes say what it did
-not judge, and integration should read them before taking the views: the
-deck ran on 65 of the die's 322 windows; LVS traced the GDS's metal and vias
-to the cells' pins and extracted no device, since ASAP7 has no LVS deck; the
-macros are black boxes with typical timing views only, so paths through
-them, their power and the IR drop are estimates.
+Release 1.0 is commit b26fcc6, tagged ``v1.0``. Both databases are signed
+off, and ``signoff/pending`` is empty:
 
-``vlt_eco``, the database after the kit update, is not signed off: its
-sign-off in run release-1.0 failed on 2 M3 corner spacing sites left by the
-ECO's route, and on its missing record row, with slack, IR, power and the
-other checks passing. Its views have not been built. Until it is signed
-off, the views of ``vlt`` are the only ones, and they are timed with the
-kit as installed, not with the update's 10% more wire capacitance, which
-took the functional mode's worst path from +25.8 to -7.0 ps of setup at SS
-before the ECO's repair (+18.1 ps after it).
+.. list-table:: Sign-off of the two databases
+   :header-rows: 1
+
+   * - Database
+     - Run
+     - Verdict
+   * - ``vlt``
+     - release-1.0
+     - ``SIGNOFF PASS vlt: 29 passed``; ``--release`` PASS at b26fcc6 (29 passed)
+   * - ``vlt_eco``
+     - release-eco (the ``--record`` run)
+     - ``SIGNOFF PASS vlt_eco: 29 passed``; ``--release`` PASS at b26fcc6 (30 passed)
+
+The run records and the README give the figures. The views of ``vlt_eco``
+are timed with the updated kit, whose 10% more wire capacitance took the
+functional mode's worst path from +25.8 to -7.0 ps of setup at SS before
+the ECO's repair (+18.1 ps after it); take them, not those of ``vlt``, for
+a chip built with the update.
+
+Sign-off's own notes say what it did not judge, and integration should
+read them before taking the views: the deck ran on 65 of the die's 322
+windows; LVS traced the GDS's metal and vias to the cells' pins and
+extracted no device, since ASAP7 has no LVS deck; the macros are black
+boxes with typical timing views only, so paths through them, their power
+and the IR drop are estimates.

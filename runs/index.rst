@@ -188,11 +188,25 @@ records beside this table give the cause and fix of each.
      - 0 router, 0 deck markers in the judged rules
      - 60.3% of 30,464 um2, 40,084 cells, 1,841 hold buffers
      - release-1.0
+   * - release-eco
+     - 185502c (ECO), 4a4b594 (--record), b26fcc6 (release runs)
+     - the ECO again with eight held rounds: vlt_eco SIGNOFF PASS
+     - +18.1 ps (sign-off, func SS, updated kit)
+     - 0
+     - +5.6 ps func and shift FF, +10.5 ps shift SS
+     - 0
+     - 0 router, 0 deck markers in the judged rules
+     - 60.3%, 40,095 cells (11 added, 38 resized)
+     - release-eco
 
 CI on a clean clone
 -------------------
 
 ``make ci`` on a fresh clone with an empty build folder passed all ten steps
+at commit 185502c in about 25 minutes (``ci: 10 passed, 0 failed``, 3 flow
+threads beside the 12-thread ECO of run release-eco; the commits after it
+change only documents, run records, signoff/pending and runs/signoff.csv).
+It passed all ten steps
 at commit 11c9e14 in 24 minutes (``ci: 10 passed, 0 failed``, 3 flow threads
 beside the release run's 12-thread ECO; the commits after it change only
 documents, run records and signoff/pending). It passed all ten steps

@@ -155,6 +155,42 @@ kit copy, each corner in a session of its own, and its check passed::
 Release runs
 ------------
 
-The runs of ``signoff run --release`` on both configurations are started at
-this record's commit; their verdicts are added to this record when they end.
+At commit b26fcc6, in the same clone, beside each other on 5 cores each
+(about 45 minutes each)::
+
+    signoff run signoff/vlt.toml --release --out build/signoff/vlt-release -j 5
+    SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/vlt_eco.toml -D build=build/vlt_eco -D start=build/vlt -D kit=build/kit-eco --release --out build/signoff/vlt_eco-release -j 5
+    SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``record`` check of ``vlt_eco`` compared the run with the row that the
+``--record`` run wrote, and passed. Commit b26fcc6 is tagged ``v1.0``.
+
+Own checks on the ECO database, in the same clone: ``make test-check-eco``
+failed its two bad cases (one banned instance left, one macro moved), and
+``make test-check-views VIEWS_OUT=build/vlt_eco/views`` its three (a pin
+turned round, a pin missing, a view from another database), as each must.
+
+make signoff at the release commit
+----------------------------------
+
+``make signoff SIGNOFF_JOBS=5`` in the same clone at commit b26fcc6, beside
+the two release runs (02:39 to 03:48), took every stage as built, since no
+stage's inputs had changed, and ran the clock, area and hold reports, the
+shift and reset simulations and the formal check on ``vlt``, its sign-off,
+then ``make check-eco``, the simulations on the ECO netlist and the
+sign-off of ``vlt_eco``::
+
+    formal: the load_first mutant is equivalent, and the check failed on the read-inverted mutant, as it must
+    SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS banned 0 of 130221 instances have one of the 51 banned masters
+    PASS macros 0 of 18 macros differ from build/vlt/6_final.odb
+    scan-sim: 7639 SDFH flops in the netlist, 7639 on 16 chains
+    SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of the runs above. This is one ``make signoff`` at
+one commit, but over a build folder whose stages ran at earlier commits
+(the route at f20ff59, the repair at 9d45e0e, the ECO at 185502c); a
+``make signoff`` from an empty build folder at one commit has not run.
 

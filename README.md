@@ -20,24 +20,34 @@ band. The power grid is drawn in runs/img/grid-g2.png.*
 
 ## Status
 
-**`vlt` is signed off.** `make signoff` on a fresh clone with an empty
-build folder (run release-1.0, runs/release-1.0.rst) ended
-`SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults`. The figures below come from that run: stages to the
-detailed route with the scripts of commit f20ff59, the rest with those of
-commit 9d45e0e (nothing before the route changed between the two).
+**Release 1.0 is commit b26fcc6, tagged `v1.0`. `vlt` and `vlt_eco` are
+both signed off.**
 
-**`vlt_eco`**, the kit-update ECO of the signed database, ran in the same
-`make signoff`: no banned instance to swap, a functional repair of 49 cells
-for the 10% wider capacitance (setup -7.0 ps before, +18.1 ps after, in the
-flow's extraction with the updated rules), and five held rounds that took
-the markers where its routed nets met held wires from 53 to 2.
-Its sign-off ended `SIGNOFF FAIL vlt_eco (not signed off): 27 passed;
-failed: routing, drc, record`: the 2 markers that the held rounds left are
-2 M3 corner spacing rows and 2 M3.S.6 deck markers, and runs/signoff.csv
-has no row for `vlt_eco` yet. Slack, electrical, clocks, IR, power, LVS,
-frozen and the change goal (0.12% of the cells) pass. Release 1.0 is
-therefore not tagged.
+- **`vlt`**: `make signoff` on a fresh clone with an empty build folder
+  (run release-1.0, runs/release-1.0.rst) ended `SIGNOFF PASS vlt: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Its
+  stages to the detailed route ran with the scripts of commit f20ff59, the
+  rest with those of commit 9d45e0e. Up to b26fcc6, none of the inputs
+  that their stamps list changed; scripts/repair.mk did (see Open).
+- **`vlt_eco`**, the kit-update ECO of the signed database, ran again in the
+  same build folder at commit 185502c (run release-eco,
+  runs/release-eco.rst), which allows eight held rounds in place of four.
+  Its functional round repaired 49 cells for the 10% wider capacitance
+  (setup -7.0 ps before, +18.1 ps after), and five rounds of routing again
+  took the markers where its routed nets met held wires from 53 to 0 (53,
+  39, 22, 4, 2, 0 at the six checks). Its `--record`
+  run at commit 4a4b594 ended `SIGNOFF PASS vlt_eco: 29 passed; not
+  applicable: antenna, rebuilt, levels, faults, record`.
+- At b26fcc6, in the same build folder: `signoff run --release` ended `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` (its record check now compared with the new row).
+- `make signoff` at b26fcc6 in that build folder, with every stage taken
+  as built, ended `SIGNOFF PASS vlt: 29 passed` and `SIGNOFF PASS vlt_eco:
+  30 passed`, with the reports, simulations and formal check passing.
+- signoff/pending is empty.
+
+The figures below come from the sign-off runs named in each column. No
+single `make signoff` has run from an empty build folder at one commit:
+the release build ran across the commits above, and make redid a stage
+only where the content of its inputs changed.
 
 RTL freeze is declared at commit 8177146: 35,675 cells after synthesis
 (33,444 logic cells, 2,211 buffers, 7,645 flops, 113 clock gates, 18 macros)
@@ -45,22 +55,22 @@ and 4,953 um2 of cell area. The die outline is fixed with it (`OUTLINE`,
 221.238 x 138.240 um), and so are the bump sites of the power sources. No
 RTL changed after it.
 
-| Target | Limit | `vlt`, run release-1.0 | `vlt_eco`, run release-1.0 |
+| Target | Limit | `vlt`, run release-1.0 | `vlt_eco`, run release-eco |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS | FAIL: routing and drc (2 M3 corner spacing sites), record (no row yet); 27 passed |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS at b26fcc6 (29 passed) | PASS, 29 checks; `--release` PASS at b26fcc6 (30 passed) |
 | Throughput | at least 1.06 G descriptors/s | 1.0604 (bench `test=workload`) | same RTL |
 | Latency | at most 12 cycles | 8 cycles, fixed | same RTL |
-| Cell count | at most 72,000 (locked; about 48,000 in the requirements' estimate) | 35,657 after synthesis, 40,084 placed (1,841 hold buffers), without taps and fill | 11 cells added, 38 resized or moved |
+| Cell count | at most 72,000 (locked; about 48,000 in the requirements' estimate) | 35,657 after synthesis, 40,084 placed (1,841 hold buffers), without taps and fill | 40,095 placed: 11 added, 38 resized |
 | Starting utilization | 56% | 55.9% at synthesis, 60.3% of the core routed (macros, taps and logic) | 60.3% |
 | Outline | 1.6:1, at most 30,584 um2 | 221.238 x 138.240 um (30,584 um2), frozen | unchanged |
 | Static IR drop | 3% per rail | 1.18% (8.3 mV) at sign-off | 1.18% |
-| Setup, both modes, SS, TT and FF | met | +25.8 ps func SS | +18.1 ps func SS (flow, updated rules; -7.0 ps before repair); sign-off +18.1 ps |
-| Hold, both modes, SS, TT and FF | met | +5.2 ps func and shift FF, +7.2 ps shift SS | +5.6 ps func and shift FF, +10.7 ps shift SS (flow); sign-off +5.6 ps |
-| Routing and DRC | clean, router to its end | 0 router violations, 0 deck markers in the judged rules; LVS clean | 2 M3 corner spacing markers left by the held rounds (53, 39, 22, 4, 2); sign-off: routing and drc fail on these 2 |
+| Setup, both modes, SS, TT and FF | met | +25.8 ps func SS | +18.1 ps func SS (-7.0 ps with the updated rules before repair) |
+| Hold, both modes, SS, TT and FF | met | +5.2 ps func and shift FF, +7.2 ps shift SS | +5.6 ps func and shift FF, +10.5 ps shift SS |
+| Routing and DRC | clean, router to its end | 0 router violations, 0 deck markers in the judged rules; LVS clean | 0 router violations after five rounds of routing again (53, 39, 22, 4, 2, 0 markers at the checks), 0 deck markers in the judged rules; LVS clean |
 | Clock slew | at most 60 ps at a sink | 40.0 ps at TT | 42.1 ps at TT |
 | SLVT share | at most 32% of cells | 83 of 40,084 logic cells (0.2%) | no banned instance (`make check-eco`) |
-| Power | own budget 167 mW (126.8 mW macros at their upper bound, 40 mW cells) | 109.7 mW on the bench workload, 97.3 mW of it in the macros | 110.0 mW |
-| ECO | no banned cell, under 8% of the cells changed | - | 0 banned instances, 18 macros unmoved (`make check-eco`); 0.12% of the cells changed (11 added, 38 resized) at sign-off |
+| Power | own budget 167 mW (126.8 mW macros at their upper bound, 40 mW cells) | 109.7 mW on the bench workload, 97.3 mW of it in the macros | 110.0 mW, 97.3 mW in the macros |
+| ECO | no banned cell, under 8% of the cells changed | - | 0 banned instances, 18 macros unmoved (`make check-eco`); 0.12% of the cells changed (11 added, 38 resized, none removed or moved) at sign-off |
 
 What sign-off did not judge, by its own notes: the deck ran on 65 of the
 die's 322 windows (another `--seed` draws others); ASAP7 has no LVS deck,
@@ -106,26 +116,35 @@ Closed:
   scan-sim, reset-sim, formal and the clock, area and hold reports passing
   on the final database (run release-1.0). signoff/pending holds no row for `vlt`.
 - Kit update (`make kit-eco`, `make check-kit-eco` with its negative test).
-- Hand-off views of `vlt` (`make views`, with its check and negative test):
-  built from the signed database in run release-1.0, check passed.
-- `signoff run --release` on `vlt`: SIGNOFF PASS (run release-1.0).
+- Issue 9: the kit-update ECO `vlt_eco` signed off (run release-eco), with
+  its own targets shown by `make check-eco` (no banned instance, the 18
+  macros unmoved; each with a negative case) and by sign-off's change goal;
+  the held rounds now route again up to eight times.
+- Hand-off views of `vlt` (run release-1.0) and of `vlt_eco` (run
+  release-eco), each with `make views` or `make views-eco`; the check
+  passed on both (`make test-check-views` shows it fail).
+- `signoff run --release`: SIGNOFF PASS on both `vlt` and `vlt_eco` at b26fcc6 (run release-eco).
+- Release 1.0: commit b26fcc6, tag `v1.0`.
 
 Open:
 
-- Issue 9: the sign-off of `vlt_eco` (2 M3 corner spacing sites that the
-  held rounds left after their fourth round, as rows of signoff/pending; and
-  a `--record` run for its row of runs/signoff.csv), the views of
-  `vlt_eco`, `signoff run --release` on `vlt_eco`, and the v1.0 tag. The
-  held rounds took the markers from 53 to 2 by about half a round, so more
-  rounds, or routing again also the nets whose wires pass within 0.1 um of
-  a new or resized cell before the first held route, are the next things
-  to try; neither was run.
+- The release build was not one `make signoff` from an empty build folder
+  at one commit: the route ran at f20ff59, the repair at 9d45e0e, the ECO
+  at 185502c and the last sign-off runs at b26fcc6, in one build folder
+  that began empty, with each stage redone only where its inputs' content
+  changed. vlt's repair stamps do not list scripts/repair.mk, whose held
+  round count changed at 185502c; vlt's rounds ended after one round, so
+  the count cannot change them, but that was reasoned, not rerun.
 - The router's pace: 2 h 10 min of 12 threads for a clean route, against the
   goal of well under an hour on 8. The stacks from the rails to the M5
   columns cost about a quarter of the router's time in the dense rows, and
   the M2 markers at the cells' pins, which do not come from the grid, most
   of the rest (runs/route-probe.rst).
-
+- The held route's router applies no corner spacing or end-of-line rule
+  against held wiring, so each route again can make new markers beside
+  held wires. The rounds converge (by about half a round in the ECO), and
+  the loop fails a stage on router violations left after the last round,
+  but leaves check markers to sign-off.
 
 ## Verification
 
@@ -162,9 +181,9 @@ on the placed database, the floorplan check with its three bad cases, the
 supply check and the grid analysis with a bad case each, then detailed
 placement with the scan chains and both gate-level simulations with their
 negative cases on the placed netlist. It ends with a line that counts the ten
-steps passed and failed. `make ci` on a clean clone of commit 11c9e14 passed
-all ten steps in 24 minutes (3 flow threads); the commits after it change
-only documents, run records and signoff/pending.
+steps passed and failed. `make ci` on a clean clone of commit 185502c passed
+all ten steps in about 25 minutes (3 flow threads); the commits after it
+change only documents, run records, signoff/pending and runs/signoff.csv.
 
     make signoff
 
@@ -173,8 +192,10 @@ runs both gate-level simulations and the formal check, then the whole
 sign-off run of `vlt`, and then builds and signs off the ECO (`make
 signoff-eco`). Its exit status fails if either sign-off fails. In run
 release-1.0 the stages to global route took 28 minutes, the detailed router
-2 h 10 min on 12 threads, the repair rounds and finish about 20 minutes and
-the sign-off of `vlt` 17 minutes on 12 cores.
+2 h 10 min on 12 threads, the extraction, both repair rounds with their held
+rounds and the finish about an hour, and the sign-off of `vlt` 17 minutes on
+12 cores. In run release-eco the ECO took 75 minutes on 12 threads (most of
+it in the functional round's held rounds) and its sign-off 16.
 
 Stage targets: `make synth`, `make floorplan` (with `make ir`, `make
 ir-shifted`, `make ir-placed` and `make grid-image`), `make gpl`, `make
