@@ -202,6 +202,9 @@ records beside this table give the cause and fix of each.
 CI on a clean clone
 -------------------
 
+``.ci/run`` on a fresh clone of commit 01d73e5 with an empty HOME passed all
+ten steps in about 20 minutes (``ci: 10 passed, 0 failed``, 4 flow threads,
+alone on the machine; the commits after it change only documents).
 ``make ci`` on a fresh clone with an empty build folder passed all ten steps
 at commit 185502c in about 25 minutes (``ci: 10 passed, 0 failed``, 3 flow
 threads beside the 12-thread ECO of run release-eco; the commits after it

@@ -181,9 +181,9 @@ on the placed database, the floorplan check with its three bad cases, the
 supply check and the grid analysis with a bad case each, then detailed
 placement with the scan chains and both gate-level simulations with their
 negative cases on the placed netlist. It ends with a line that counts the ten
-steps passed and failed. `make ci` on a clean clone of commit 185502c passed
-all ten steps in about 25 minutes (3 flow threads); the commits after it
-change only documents, run records, signoff/pending and runs/signoff.csv.
+steps passed and failed. `.ci/run` on a clean clone of commit 01d73e5, with
+an empty HOME, passed all ten steps in about 20 minutes (`ci: 10 passed, 0
+failed`); the commits after it change only documents.
 
     make signoff
 
