@@ -361,6 +361,44 @@ def read_spef(path, design):
     return ports
 
 
+# CONSTRAINTS
+# An SDC view holds plain SDC commands with every figure and name written
+# out, so that a timer without the flow's scripts reads it as it stands.
+SDC_COMMANDS = {"current_design", "set_units", "create_clock", "create_generated_clock", "set_clock_uncertainty",
+                "set_clock_latency", "set_propagated_clock", "set_clock_groups", "set_input_delay",
+                "set_output_delay", "set_case_analysis", "set_timing_derate", "set_driving_cell", "set_load",
+                "set_input_transition", "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path",
+                "set_disable_timing", "set_max_transition", "set_max_capacitance", "set_max_fanout"}
+SDC_QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "list",
+               "all_inputs", "all_outputs", "all_clocks", "all_registers"}
+SDC_HELPERS = ("at_mean_arrival", "mean_clock_arrival")
+
+
+def check_sdc(path):
+    problems = []
+    continued = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        where = f"{path.name}:{number}"
+        words = line.replace("\\", " ").split()
+        first = not continued
+        continued = line.endswith("\\")
+        if not words or words[0].startswith("#"):
+            continue
+        helpers = [helper for helper in SDC_HELPERS if re.search(rf"\b{helper}\b", line)]
+        for helper in helpers:
+            problems.append(f"{where}: calls {helper}")
+        if first and words[0] == "source":
+            problems.append(f"{where}: sources {' '.join(words[1:])}")
+            continue
+        if helpers:
+            continue
+        bare = re.sub(r"\{[^{}]*\}", "{}", line)
+        if (first and words[0] not in SDC_COMMANDS) or "$" in bare \
+                or any(query not in SDC_QUERIES for query in re.findall(r"\[\s*([^\s\]]*)", bare)):
+            problems.append(f"{where}: unparsed line: {line.strip()[:60]}")
+    return problems
+
+
 # STREAM
 def read_cells(path):
     counts = {}
@@ -460,6 +498,11 @@ def main():
     model_sdc = folder / f"{design}_model.sdc"
     if model_sdc.name in present and re.search(r"^\s*set_driving_cell\b", model_sdc.read_text(), re.M):
         fail(f"{model_sdc.name} still sets port drivers")
+
+    for name in present:
+        if name.endswith(".sdc"):
+            for problem in check_sdc(folder / name):
+                fail(problem)
 
     # PINS
     readers = {f"{design}.lef": read_lef, f"{design}.v": read_netlist}

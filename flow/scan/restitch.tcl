@@ -111,7 +111,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set previous $leaf
     dict lappend groups $leaf $flop
   }
-  set order [concat {*}[dict values $groups]]
+  if {[flow::env SCAN_BY_LATENCY 1]} {
+    # Leaves are taken latest first, so that each link between leaves runs
+    # from a later clock to an earlier one and its hold check gains the skew.
+    set ranked {}
+    dict for {leaf members} $groups {
+      set pin [sta::find_pin [[lindex $members 0] getName]/CLK]
+      set arrival [flow::arrival $pin ff]
+      if {$arrival eq ""} {
+        utl::error FLW 92 "no clock reaches [[lindex $members 0] getName] at ff"
+      }
+      lappend ranked [list $arrival $members]
+    }
+    set order {}
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+      lappend order {*}[lindex $entry 1]
+    }
+  } else {
+    set order [concat {*}[dict values $groups]]
+  }
   incr links_after [expr {[dict size $groups] - 1}]
 
   set net $head

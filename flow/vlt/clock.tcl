@@ -33,12 +33,203 @@ if {[dict size $macro_pins] != 18} {
 # TREES
 # One LVT tree for each clock port. The tree builder cannot find the layout
 # of its dummy load cell on this kit (CTS-0118), so it goes without one.
-set tree_cell BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $tree_cell -buf_list $tree_cell -sink_clustering_enable \
-  -repair_clock_nets -dont_use_dummy_load
+# Leaves take up to 12 registers within 40 um (tree attempt t3 in the run
+# records), and the clock gates are clustered by 8 within 50 um,
+# since the default 172 um clusters left 200 um of wire on a gate's clock
+# pin. The root is a BUFx24. CTS_BUFS, CTS_LEAF_SIZE and CTS_LEAF_DIAMETER
+# are kept for the tree attempts that the run records list.
+set tree_cells [flow::env CTS_BUFS BUFx12_ASAP7_75t_L]
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_cells -sink_clustering_enable \
+  -sink_clustering_size [flow::env CTS_LEAF_SIZE 12] -sink_clustering_max_diameter [flow::env CTS_LEAF_DIAMETER 40] \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 50 -repair_clock_nets -dont_use_dummy_load
 
 set ::clock_tree_built 1
 source $func_sdc
+
+# The builder's own delay buffers balance the gated branches against the
+# free ones from a wire estimate, and overshot by 40 to 70 ps. They are taken
+# out, and the branches are balanced below from timed arrivals instead.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc bypass_buffer {inst} {
+  global block
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set removed 0
+if {[flow::env CTS_KEEP_DELAY 0] == 0} {
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      bypass_buffer $inst
+      incr removed
+    }
+  }
+}
+puts "tree: removed $removed delay buffers of the tree builder"
+
+# CLOCK GATES
+# A gate that drives a subtree sets the latest branches, so it is upsized.
+set gate_cell [$db findMaster [flow::env CTS_GATE_CELL ICGx4_ASAP7_75t_L]]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
+  set buffered 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    $inst swapMaster $gate_cell
+    incr upsized
+  }
+}
+puts "tree: $upsized clock gates that drive buffers upsized to [$gate_cell getName]"
+
+# PORT BUFFERS
+# The SDC drives every input with BUFx2, and on the clock ports that weak
+# driver took 66 to 90 ps at SS to reach the tree's root near the die centre.
+# A BUFx24 right at each clock pin takes that wire instead.
+foreach port {core_clk csr_clk} {
+  set bterm [$block findBTerm $port]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx24_ASAP7_75t_L \
+    -location [lrange [flow::box_um [$bterm getBBox]] 0 1] -buffer_name ${port}_port
+}
+estimate_parasitics -placement
+
+# BRANCH BALANCE
+# Every register's clock path is followed up to its port. Working down from
+# the port, a branch whose registers all arrive early gets pads at its input,
+# as many as keep its latest register at or before the clock's latest, and
+# the branches below are looked at only if some register is still early.
+# Arrivals are taken at SS with BUFx12 pads, whose delay scales between the
+# corners as the tree's own buffers do: BUFx4 pads balanced at FF left 62 to
+# 75 ps of skew at SS (tree attempts t1 and t2 in the run records).
+set pad_cell [flow::env CTS_PAD_CELL BUFx12_ASAP7_75t_L]
+set balance_corner [flow::env CTS_BALANCE_CORNER ss]
+set pad_step [flow::env CTS_PAD_STEP 30.0]
+set pad_tolerance [flow::env CTS_PAD_TOLERANCE 10.0]
+set pads 0
+
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+proc clock_branches {pins} {
+  global parent below
+  set parent [dict create]
+  set below [dict create]
+  dict for {pin latency} $pins {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    set child $pin
+    while {1} {
+      set driver [clock_driver [$iterm getNet]]
+      if {$driver eq "NULL"} break
+      set node [[$driver getInst] getName]
+      dict lappend below $node $pin
+      if {![dict exists $parent $child]} {
+        dict set parent $child $node
+      }
+      set child $node
+      set iterm [clock_input [$driver getInst]]
+    }
+  }
+}
+
+proc balance_branch {node latencies target} {
+  global below block pad_cell pad_step pad_tolerance pads children added
+  set times [lmap pin [dict get $below $node] { dict get $latencies $pin }]
+  if {[tcl::mathfunc::min {*}$times] >= $target - $pad_tolerance} {
+    return $latencies
+  }
+  set count [expr {int(floor(($target - [tcl::mathfunc::max {*}$times]) / $pad_step))}]
+  if {$count > 0} {
+    set input [clock_input [$block findInst $node]]
+    lassign [flow::box_um [[$input getInst] getBBox]] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [get_pins [$input getName]] -buffer_cell $pad_cell \
+        -location [list $x $y] -buffer_name clock_pad
+      incr pads
+    }
+    foreach pin [dict get $below $node] {
+      dict set latencies $pin [expr {[dict get $latencies $pin] + $count * $pad_step}]
+      dict incr added $pin $count
+    }
+  }
+  if {[dict exists $children $node]} {
+    foreach child [dict get $children $node] {
+      set latencies [balance_branch $child $latencies $target]
+    }
+  }
+  return $latencies
+}
+
+# The target of each clock is its latest register before any pad. The
+# first pass counts a pad as the slowest it can be, so that branches fall
+# short rather than overshoot, and later passes use the step that was seen.
+set targets [dict create]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set before $pads
+  set added [dict create]
+  set previous [flow::register_latencies $balance_corner]
+  dict for {clock latencies} $previous {
+    clock_branches $latencies
+    set children [dict create]
+    set roots {}
+    dict for {child node} $parent {
+      if {[dict exists $below $child]} {
+        dict lappend children $node $child
+      }
+    }
+    foreach node [dict keys $below] {
+      if {![dict exists $parent $node]} {
+        lappend roots $node
+      }
+    }
+    if {![dict exists $targets $clock]} {
+      dict set targets $clock [tcl::mathfunc::max {*}[dict values $latencies]]
+    }
+    foreach root $roots {
+      set latencies [balance_branch $root $latencies [dict get $targets $clock]]
+    }
+  }
+  estimate_parasitics -placement
+  if {$pads == $before} break
+
+  set shift 0.0
+  set count 0
+  dict for {clock latencies} [flow::register_latencies $balance_corner] {
+    dict for {pin latency} $latencies {
+      if {[dict exists $added $pin]} {
+        set shift [expr {$shift + $latency - [dict get $previous $clock $pin]}]
+        incr count [dict get $added $pin]
+      }
+    }
+  }
+  set pad_step [expr {max(3.0, $shift / $count)}]
+  puts [format "branch balance pass %d: %d pads, %.1f ps a pad at %s" $pass [expr {$pads - $before}] $pad_step $balance_corner]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # SCAN CHAINS BY LEAF
 source flow/scan/restitch.tcl
