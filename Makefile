@@ -134,11 +134,15 @@ place: $(BUILD)/3_place.odb
 # CLOCK TREE, ROUTING AND FINISH
 ROUTE_LIBRARY := flow/lib/route.tcl
 
+# CLOCK_SCRIPT=flow/vlt/clock_skew.tcl builds the skew-balanced tree of run
+# release-1.1-r1, which missed sign-off's clock slew (see its run record).
+CLOCK_SCRIPT ?= flow/vlt/clock.tcl
+
 $(STAMPS)/cts: FORCE | $(BUILD)/3_place.odb
-	$(call stamp,$(BUILD)/3_place.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) flow/vlt/clock.tcl flow/scan/restitch.tcl,)
+	$(call stamp,$(BUILD)/3_place.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) $(CLOCK_SCRIPT) flow/scan/restitch.tcl,$(CLOCK_SCRIPT))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
-	SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt FUNC_SDC=$(SDC) $(OPENROAD) flow/vlt/clock.tcl > $(BUILD)/logs/4_cts.log 2>&1 \
+	SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt FUNC_SDC=$(SDC) $(OPENROAD) $(CLOCK_SCRIPT) > $(BUILD)/logs/4_cts.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }
 
 $(STAMPS)/grt: FORCE | $(BUILD)/4_cts.odb

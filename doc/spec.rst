@@ -292,6 +292,100 @@ grouped by the clock buffer that drives them. A chain then changes leaf
 about 1,460 times in all instead of about 5,630, and the hold buffers that
 the shift paths needed fall with it (run grid-g1).
 
+Measure
+~~~~~~~
+
+We quote a register's clock latency as sign-off times it:
+
+- the arrival at the clock pin on the edge that launches the register, less
+  the time of the source edge
+- the midpoint of the early and the late arrival, so that the 5% early and
+  late derates cancel
+- from the clock port, so that the port's stage (the SDC drives every input,
+  ``core_clk`` and ``csr_clk`` too, with a BUFx2) is counted
+- on the extracted routed database, with each corner's SPEF read in a timer
+  session of that corner alone.
+
+Only registers are counted. The clock gates, whose outputs carry the clock
+on, and the macros are left out, and the macros' lead is given on its own
+below. Skew is the spread of these latencies over one clock's registers, and
+insertion is their mean. ``scripts/clock_report.tcl`` reports them.
+
+The clock report of release 1.0 extracted the database but never read the
+SPEF back, because the timer keeps parasitics only from ``read_spef``. It
+therefore timed the tree without wires and gave 218.3 ps (``core_clk``) and
+329.8 ps (``csr_clk``) of insertion at SS. Read the way above, release 1.0
+gives 365.9 ps and 376.4 ps, as sign-off does, with 98.4 ps of ``core_clk``
+skew at SS and 69.7 ps at FF.
+
+Skew-balanced tree
+~~~~~~~~~~~~~~~~~~
+
+A second tree, built by ``flow/vlt/clock_skew.tcl`` (``make CLOCK_SCRIPT=flow/vlt/clock_skew.tcl``),
+was designed for skew. It was taken through one whole run (release-1.1-r1)
+and is not the default, because that run missed sign-off's clock slew limit
+and gave back less setup margin than release 1.0 (see that run's record).
+Both trees are built the same way.
+
+- A BUFx24 stands at each clock pin. The BUFx2 that the SDC puts on the port
+  then drives one short net, and the tree's root no longer hangs on it. This
+  took the port stage from 66 to 90 ps at SS down to about 50 ps.
+- The tree builder clusters the registers into leaves of at most 12 within
+  40 um and the 113 clock gates into clusters of 8 within 50 um. Every level
+  is a BUFx12 and the root a BUFx24. The clock wires are estimated on M5, the
+  layer that the tree is routed on, not at the platform's default.
+- A clock gate that drives buffers is an ICGx4, since a gated subtree hangs
+  on its output.
+- The builder's own delay buffers are taken out. It places them from its
+  wire estimate to balance the gated branches against the free ones, and
+  they overshot by 40 to 70 ps.
+- The branches are balanced instead from timed arrivals at SS. Working down
+  from the root, a branch whose registers all arrive more than 10 ps before
+  the clock's latest register gets BUFx12 pads at its input, as many as keep
+  its latest register at or before that time, and a branch is split further
+  only where some register is still early. The pads are the tree's own cell,
+  so their delay scales between the corners as the rest of the tree does.
+- ``csr_clk`` has 801 registers against 7,372, so its tree is shallower.
+  BUFx4 delay buffers after its port bring its mean to that of ``core_clk``
+  at FF.
+
+The macros' clock pins are taken off the register tree. The fakeram views ask
+50 ps of hold on every input, which would cost several hold buffers on each
+of some 2,100 macro inputs, so the macros are clocked ahead of the registers.
+Each macro has a branch of its own from the ``core_clk`` port buffer, BUFx12
+repeaters at most 50 um apart, with pads after its head until it arrives
+60 ps before the register mean at FF in the placement estimate. The flight
+stages S3 and S6 and the counter write absorb that lead, and the read paths
+gain it.
+
+After the tree, each scan chain is stitched again so that its flops are
+grouped by leaf, and the leaves of a chain are taken latest first at FF. A
+link between two leaves then runs from a later clock to an earlier one, and
+its shift hold check gains the difference.
+
+Its figures
+^^^^^^^^^^^
+
+The skew that remains comes from three sources:
+
+- the pad step (one BUFx12 pad adds about 30 ps at SS), against the 10 ps
+  tolerance, which leaves up to 10 ps between the latest registers of two
+  branches
+- the spread inside a leaf and between leaves of one buffer, which the
+  builder leaves at 10 to 20 ps
+- the difference between the placement estimate, on which the pads were
+  counted, and the extracted routed tree.
+
+The insertion is the port stage (about 50 ps), the root and the trunk down
+to the clock gates, the gate itself, the gated subtree and the leaf, plus the
+pads on the early branches. The gated path is about ten stages of some 30 ps
+at SS, so the mean insertion stays above 300 ps with this builder.
+
+Extracted, in run release-1.1-r1, the ``core_clk`` skew was 60.8 ps at SS
+and 53.1 ps at FF against 31.0 and 24.6 ps at the clock stage, so the
+placement estimate on which the pads are counted does not hold once the tree
+is routed and the hold buffers are in.
+
 Power
 -----
 

@@ -111,7 +111,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set previous $leaf
     dict lappend groups $leaf $flop
   }
-  if {[flow::env SCAN_BY_LATENCY 1]} {
+  if {[flow::env SCAN_BY_LATENCY 0]} {
     # Leaves are taken latest first, so that each link between leaves runs
     # from a later clock to an earlier one and its hold check gains the skew.
     set ranked {}
