@@ -198,6 +198,36 @@ records beside this table give the cause and fix of each.
      - 0 router, 0 deck markers in the judged rules
      - 60.3%, 40,095 cells (11 added, 38 resized)
      - release-eco
+   * - tree-v3 to tree-t4
+     - 22cd810 with working changes
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-trees
+   * - tree-t5
+     - 488ecb4
+     - clock tree
+     - +30.6 ps
+     - 0
+     - +6.8 ps FF
+     - -
+     - -
+     - -
+     - clock-trees
+   * - release-1.1-r1
+     - 488ecb4
+     - sign-off, FAIL on clock slew (vlt); gatesim, one M2 marker (vlt_eco)
+     - +15.6 ps (vlt_eco +1.8 ps)
+     - 0
+     - +5.2 ps FF
+     - -
+     - 0 judged markers (vlt)
+     - 6,282.7 um2 cells
+     - release-1.1-r1
 
 CI on a clean clone
 -------------------

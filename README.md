@@ -20,8 +20,36 @@ band. The power grid is drawn in runs/img/grid-g2.png.*
 
 ## Status
 
-**Release 1.0 is commit b26fcc6, tagged `v1.0`. `vlt` and `vlt_eco` are
-both signed off.**
+**Release 1.0 is commit b26fcc6. `vlt` and `vlt_eco` are both signed off.
+Release 1.1 (register clock trees rebuilt for skew) is not made: its one
+run, release-1.1-r1, signed off neither level, and the flow's default clock
+stage stays release 1.0's tree.** A checkout of main has no `v1.0` tag, so
+release 1.0 is rebuilt with `git checkout b26fcc6 && make signoff` from an
+empty build folder.
+
+- Run release-1.1-r1 (runs/release-1.1-r1.rst) was one `make signoff` of
+  commit 488ecb4 from a fresh clone and an empty build folder, run alone.
+  It ended `SIGNOFF FAIL vlt: 27 passed; failed: clocks, record` (clock slew
+  72.9 ps at TT on 2 of 7,645 clock pins) and `SIGNOFF FAIL vlt_eco: 26
+  passed; failed: gatesim, routing, clocks, record`. The new tree is kept as
+  `flow/vlt/clock_skew.tcl` (`make signoff CLOCK_SCRIPT=flow/vlt/clock_skew.tcl`).
+- The project's clock report now reads the extracted SPEF one corner a
+  session and measures latency as sign-off does (the specification, Clock
+  tree). On run release-1.1-r1 it gave 372.6 and 375.7 ps of mean arrival at
+  SS and 60.8 ps of skew, equal to sign-off's figures.
+
+| Release 1.1 target | Release 1.0 | release-1.1-r1 (488ecb4) |
+|---|---|---|
+| `core_clk` skew SS / FF, at most 40 / 25 ps | 98.4 / 69.7 ps | 60.8 / 53.1 ps, missed |
+| Mean insertion SS, at most 300 ps (`core_clk` / `csr_clk`) | 365.9 / 376.4 ps | 372.6 / 375.7 ps, missed |
+| Trees' means apart SS / FF, at most 15 ps | 10.5 / 8.6 ps | 3.1 / 11.0 ps, met |
+| Hold buffers, at most 1,000 (scan link, core to core, port, core to csr) | 1,841 (900, 627, 311, 3) | 1,878 (679, 879, 317, 3), missed |
+| Setup SS `vlt` / `vlt_eco`, at least +30 / +20 ps | +25.8 / +18.1 ps | +15.6 / +1.8 ps, missed |
+| Clock power, below 4.59 mW; block power, at most 109.7 mW | 4.59 / 109.7 mW | 5.65 / 110.9 mW, missed |
+| Clock slew, at most 60 ps | 40.0 ps TT | 81.9 ps SS (our report), 72.9 ps TT (sign-off), missed |
+| Scan shift simulation | pass | pass |
+
+Release 1.0's figures:
 
 - **`vlt`**: `make signoff` on a fresh clone with an empty build folder
   (run release-1.0, runs/release-1.0.rst) ended `SIGNOFF PASS vlt: 29
@@ -42,12 +70,16 @@ both signed off.**
 - `make signoff` at b26fcc6 in that build folder, with every stage taken
   as built, ended `SIGNOFF PASS vlt: 29 passed` and `SIGNOFF PASS vlt_eco:
   30 passed`, with the reports, simulations and formal check passing.
-- signoff/pending is empty.
+- signoff/pending holds one row of our own, `vlt:clock_tree:insertion`,
+  for the release 1.1 insertion target that three tree approaches missed.
 
-The figures below come from the sign-off runs named in each column. No
-single `make signoff` has run from an empty build folder at one commit:
-the release build ran across the commits above, and make redid a stage
-only where the content of its inputs changed.
+The figures below come from the sign-off runs named in each column. The
+release build ran across the commits above, and make redid a stage only
+where the content of its inputs changed. A later `make signoff` of commit
+22cd810 (the same flow) from a clean checkout and an empty build folder
+ended `SIGNOFF PASS vlt: 29 passed` and `SIGNOFF PASS vlt_eco: 30 passed`
+with these figures to the last digit (routed database sha256 adbe57f3546a,
+as in run release-1.0, and the ECO's held rounds 53, 39, 22, 4, 2, 0).
 
 RTL freeze is declared at commit 8177146: 35,675 cells after synthesis
 (33,444 logic cells, 2,211 buffers, 7,645 flops, 113 clock gates, 18 macros)
@@ -114,7 +146,7 @@ Closed:
   full-p1's database).
 - `vlt` closure: `make signoff` from a fresh clone gives SIGNOFF PASS, with
   scan-sim, reset-sim, formal and the clock, area and hold reports passing
-  on the final database (run release-1.0). signoff/pending holds no row for `vlt`.
+  on the final database (run release-1.0). signoff/pending holds no row of sign-off's own checks for `vlt`.
 - Kit update (`make kit-eco`, `make check-kit-eco` with its negative test).
 - Issue 9: the kit-update ECO `vlt_eco` signed off (run release-eco), with
   its own targets shown by `make check-eco` (no banned instance, the 18
@@ -135,11 +167,21 @@ Open:
   changed. vlt's repair stamps do not list scripts/repair.mk, whose held
   round count changed at 185502c; vlt's rounds ended after one round, so
   the count cannot change them, but that was reasoned, not rerun.
-- The router's pace: 2 h 10 min of 12 threads for a clean route, against the
-  goal of well under an hour on 8. The stacks from the rails to the M5
-  columns cost about a quarter of the router's time in the dense rows, and
-  the M2 markers at the cells' pins, which do not come from the grid, most
-  of the rest (runs/route-probe.rst).
+- Release 1.1 (register clock trees rebuilt for skew): not made. Run
+  release-1.1-r1 met only the trees' mean gap, and its tree is not the
+  default. The skew balanced at the clock stage (31.0 ps SS, 24.6 ps FF)
+  did not survive routing and repair. The insertion target (300 ps at SS)
+  was missed by every tree tried (runs/clock-trees.rst, best 369.1 ps) and
+  is listed in signoff/pending. The SDC views written out without the
+  sign-off helper (`make views`) were built on run release-1.1-r1's
+  database only (see Verification).
+- The router's pace: a `make signoff` of commit 22cd810 from an empty
+  build folder on an idle machine took 2 h 25 min, its detailed route
+  44 min on 12 threads (7.9 CPU hours), and that of run release-1.1-r1
+  48 min on 12 threads with the machine otherwise idle. Release 1.0's
+  record of 2 h 10 min for the route came from a run beside other work, so
+  the pace is mostly a matter of load. The M2 markers at the cells' pins
+  remain most of the router's work (runs/route-probe.rst).
 - The held route's router applies no corner spacing or end-of-line rule
   against held wiring, so each route again can make new markers beside
   held wires. The rounds converge (by about half a round in the ECO), and
@@ -190,12 +232,14 @@ failed`); the commits after it change only documents.
 builds every stage to GDS, writes the clock, area and hold-buffer reports,
 runs both gate-level simulations and the formal check, then the whole
 sign-off run of `vlt`, and then builds and signs off the ECO (`make
-signoff-eco`). Its exit status fails if either sign-off fails. In run
-release-1.0 the stages to global route took 28 minutes, the detailed router
-2 h 10 min on 12 threads, the extraction, both repair rounds with their held
-rounds and the finish about an hour, and the sign-off of `vlt` 17 minutes on
-12 cores. In run release-eco the ECO took 75 minutes on 12 threads (most of
-it in the functional round's held rounds) and its sign-off 16.
+signoff-eco`). Its exit status fails if either sign-off fails. A whole
+`make signoff` of commit 22cd810 from an empty build folder, alone on the
+machine, took 2 h 25 min, 44 min of it in the detailed route on 12 threads.
+Run release-1.1-r1 took 2 h 18 min: 17 min to global route, 48 min of
+detailed route, 17 min of repair, finish and reports, about 10 min for the
+simulations and the sign-off of `vlt`, and 57 min for the ECO and its
+sign-off. The times in runs release-1.0 and release-eco came from runs
+beside other work.
 
 Stage targets: `make synth`, `make floorplan` (with `make ir`, `make
 ir-shifted`, `make ir-placed` and `make grid-image`), `make gpl`, `make
