@@ -327,3 +327,46 @@ break.
        um.
      - ``make check-floorplan`` in CI (``rail feed``)
 
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The SDC view of each mode was a copy of the flow's SDC, which sources
+       the sign-off command's SDC helper and looks up the port budgets'
+       reference pins when read. A chip team's timer has no such file.
+     - serious
+     - Each mode's SDC view is written out with its figures and reference
+       pins from sessions that read the constraints on the routed database.
+       A plain ``sta`` session reads each view with the netlist and SPEF
+       views and must give the flow's port slacks within 1 ps at SS and FF.
+     - ``make views`` on run release-1.1-r1's database: worst difference
+       0.49 ps over 655 ports in both modes and corners.
+       ``make test-check-views`` fails a view that sources the helper.
+   * - H2
+     - The release records showed no timing path, so a reader could not
+       see what limits setup or hold.
+     - minor
+     - Each release run record gives the worst setup path at SS and the
+       worst hold path at FF in each mode, from sign-off's timer reports,
+       and what limits it.
+     - runs/release-1.1-r1.rst (Worst paths)
+   * - H3
+     - Release 1.0's figures came from stages built at four commits, and
+       its route time (2 h 10 min) came from a run beside other work. A
+       clean ``make signoff`` of 22cd810 took 2 h 25 min in all and 44 min
+       to route.
+     - minor
+     - The README gives the corrected times, and release figures come from
+       one ``make signoff`` at one commit from an empty build folder, run
+       alone.
+     - run release-1.1-r1 (one commit, 2 h 18 min, route 48 min alone)

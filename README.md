@@ -172,9 +172,13 @@ Open:
   default. The skew balanced at the clock stage (31.0 ps SS, 24.6 ps FF)
   did not survive routing and repair. The insertion target (300 ps at SS)
   was missed by every tree tried (runs/clock-trees.rst, best 369.1 ps) and
-  is listed in signoff/pending. The SDC views written out without the
-  sign-off helper (`make views`) were built on run release-1.1-r1's
-  database only (see Verification).
+  is listed in signoff/pending. The SDC views are now written out with
+  their figures and reference pins, and a plain `sta` session reads them
+  without the sign-off helper. On run release-1.1-r1's `vlt` database they
+  gave the flow's port slacks within 0.49 ps over 655 ports in both modes at
+  SS and FF, and `make test-check-views` failed a view that sources the
+  helper, as it must. The views of release 1.0's databases were not built
+  again with this writer.
 - The router's pace: a `make signoff` of commit 22cd810 from an empty
   build folder on an idle machine took 2 h 25 min, its detailed route
   44 min on 12 threads (7.9 CPU hours), and that of run release-1.1-r1
