@@ -370,3 +370,71 @@ Review of release 1.0
        one ``make signoff`` at one commit from an empty build folder, run
        alone.
      - run release-1.1-r1 (one commit, 2 h 18 min, route 48 min alone)
+
+Review of the skew-balanced clock tree
+--------------------------------------
+
+A reading of the Clock tree section of the skew-balanced tree against the
+requirements alone, with cell delays from the kit's LVT Liberty at SS and FF.
+The tree is not the default (run release-1.1-r1), so the findings stand open
+for its next attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The descriptor outputs have 490 ps from the clock edge at the port,
+       and all of the insertion counts against it. At 366 ps mean insertion
+       a register 30 ps late has -18 to +7 ps of output setup at SS.
+     - serious
+     - Open. Give the output registers a latency target.
+     - sign-off's port budgets (run release-1.1-r1 passed them)
+   * - K2
+     - The two trees share no cell below their ports, so the midpoint does
+       not cancel the derates on transfers between them. A direct transfer
+       fails hold at FF by 8.7 ps less its wire with the means matched.
+     - serious
+     - Open. Hold repair covers the 3 core-to-csr paths now.
+     - hold census, core to csr class (run release-1.1-r1)
+   * - K3
+     - Input hold at SS can fail by 7.5 to 39 ps less wire delay if the
+       input delay is also the minimum.
+     - minor
+     - Open.
+     - sign-off's hold at SS (met in run release-1.1-r1)
+   * - K4
+     - The macro lead ignores the 16.4 ps derate. A register 35 ps below
+       the mean has -16.5 ps of macro hold at FF.
+     - minor
+     - Open.
+     - sign-off's macro hold (met in run release-1.1-r1)
+   * - K5
+     - The pad count rounds down, so up to one pad step (30 ps at SS), not
+       10 ps, can stay between branches.
+     - minor
+     - Open. The extracted skew was 60.8 ps.
+     - run release-1.1-r1
+   * - K6
+     - The trees are matched at FF with delay buffers that step 28.7 ps at
+       SS, and the ECO's 10% wire capacitance moves the means about 10 ps
+       apart.
+     - minor
+     - Open.
+     - run release-1.1-r1 (vlt_eco gap 2.4 ps at SS)
+   * - K7
+     - The port stage is at least 56 ps, not about 50 ps.
+     - minor
+     - Open.
+     - clock report
+   * - K8
+     - Scan neighbours sorted by latency share only the root, so shift hold
+       at FF loses the margin of a placement-ordered chain.
+     - minor
+     - Latest-first stitching is off by default.
+     - hold census, scan link class
