@@ -22,7 +22,7 @@ LIBRARY := flow/lib/flow.tcl
 SETUP := flow/vlt/setup.tcl $(LIBRARY) $(KIT_DIR)/lib/SS.list
 SDC := constraints/vlt_func.sdc
 
-.PHONY: all kit synth floorplan ir ir-shifted ir-placed grid-image gpl place cts grt route finish reports signoff check-floorplan test-check-floorplan test-check-supplies test-ir-loads ci clean
+.PHONY: all kit synth floorplan ir ir-shifted ir-placed grid-image gpl place cts grt route finish reports reports-grt signoff check-floorplan test-check-floorplan test-check-supplies test-ir-loads ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -146,7 +146,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	  || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }
 
 $(STAMPS)/grt: FORCE | $(BUILD)/4_cts.odb
-	$(call stamp,$(BUILD)/4_cts.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) flow/vlt/global_route.tcl,)
+	$(call stamp,$(BUILD)/4_cts.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) flow/vlt/global_route.tcl flow/vlt/route_layers.tcl,)
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 	FUNC_SDC=$(SDC) $(OPENROAD) flow/vlt/global_route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 \
@@ -193,6 +193,14 @@ reports: $(BUILD)/6_final.odb
 	CENSUS_DATABASE=$< $(OPENROAD) scripts/hold_census.tcl > $(BUILD)/logs/hold_census.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/hold_census.log; exit 1; }
 	@cat $(BUILD)/reports/clock_report.rpt $(BUILD)/reports/area_report.rpt $(BUILD)/reports/hold_census.rpt
+
+# The clock report of a tree at global route: the globally routed database,
+# routed again in each corner's session with the flow's layers. Its reports
+# take the prefix 5_1_grt_.
+reports-grt: $(BUILD)/5_1_grt.odb
+	REPORT_GLOBAL_ROUTE=1 REPORT_PREFIX=5_1_grt_ REPORT_DATABASE=$< $(OPENROAD) scripts/clock_report.tcl \
+	  > $(BUILD)/logs/clock_report_grt.log 2>&1 || { tail -20 $(BUILD)/logs/clock_report_grt.log; exit 1; }
+	@cat $(BUILD)/reports/5_1_grt_clock_report.rpt
 
 # SIGN-OFF
 # Every stage to GDS, the own reports and gate-level simulations, then the

@@ -19,15 +19,24 @@ set block [ord::get_db_block]
 # PARASITICS
 # The estimate takes the flow's wire values, with clocks on M5 as in
 # flow/vlt/setup.tcl. It follows the SDC, which tells it the clock nets.
+# At global route the nets are routed again here with the flow's layers
+# and reserves, and the estimate follows the routes.
 set sdc [flow::env FUNC_SDC constraints/vlt_func.sdc]
 set parasitics [flow::env REPORT_PARASITICS]
-if {$parasitics eq "placement"} {
+if {$parasitics in {placement global_route}} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
   flow::require $sdc
   set ::clock_tree_built 1
   source $sdc
-  estimate_parasitics -placement
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    source flow/vlt/route_layers.tcl
+    pin_access
+    global_route
+    estimate_parasitics -global_routing
+  }
 } else {
   flow::unique_net_names
   flow::read_parasitics $parasitics $sdc

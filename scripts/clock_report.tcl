@@ -39,7 +39,9 @@ foreach inst [$block getInsts] {
 # PARASITICS
 # A routed database is extracted here, once, and each corner's session reads
 # the SPEF back, because the timer never sees the wires of an extraction in
-# its own session. A placed database is estimated in each session instead.
+# its own session. A placed database is estimated in each session instead,
+# or, with REPORT_GLOBAL_ROUTE=1, routed globally in each session with the
+# flow's layers and reserves, so that a tree is judged at global route.
 # The rules and cut resistances are those of flow::extract, with the rules
 # file open to the updated kit's (REPORT_RULES).
 set routed 0
@@ -65,6 +67,9 @@ if {$routed} {
   write_spef $parasitics.partial
   file rename -force $parasitics.partial $parasitics
   set source "extracted with $rules, SPEF $parasitics read back in each corner"
+} elseif {[flow::env REPORT_GLOBAL_ROUTE 0]} {
+  set parasitics global_route
+  set source "global route in each corner's session (flow/vlt/route_layers.tcl), clock wires on M5 where unrouted"
 } else {
   set parasitics placement
   set source "placement estimate, clock wires on M5"
@@ -172,7 +177,7 @@ proc branch_row {branch} {
 set branch_header [format "%-42s %-8s %9s  %s" branch clock registers \
   [join [lmap name {ss_min ss_mean ss_max ff_min ff_mean ff_max tt_min tt_mean tt_max} {format %7s $name}] "  "]]
 
-flow::report clock_gates.rpt {
+flow::report [flow::env REPORT_PREFIX]clock_gates.rpt {
   puts "[file tail $database]: register latency in ps by clock gate and for each clock's ungated registers, by SS mean"
   puts $branch_header
   foreach branch $order {
@@ -202,7 +207,7 @@ foreach corner $corners {
   target "clock slew at any sink" $corner [lindex [dict get $measured $corner slew] 1] 60
 }
 
-flow::report clock_report.rpt {
+flow::report [flow::env REPORT_PREFIX]clock_report.rpt {
   puts "database: $database"
   puts "parasitics: $source"
   puts "constraints: [flow::env FUNC_SDC constraints/vlt_func.sdc], functional mode only"
