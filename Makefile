@@ -137,9 +137,13 @@ ROUTE_LIBRARY := flow/lib/route.tcl
 # CLOCK_SCRIPT=flow/vlt/clock_skew.tcl builds the skew-balanced tree of run
 # release-1.1-r1, which missed sign-off's clock slew (see its run record).
 CLOCK_SCRIPT ?= flow/vlt/clock.tcl
+# CTS_SINK_DISTANCE (um) moves far registers to a nearer leaf in the
+# skew-balanced tree (tree attempt t7); empty leaves it off.
+CTS_SINK_DISTANCE ?=
+export CTS_SINK_DISTANCE
 
 $(STAMPS)/cts: FORCE | $(BUILD)/3_place.odb
-	$(call stamp,$(BUILD)/3_place.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) $(CLOCK_SCRIPT) flow/scan/restitch.tcl,$(CLOCK_SCRIPT))
+	$(call stamp,$(BUILD)/3_place.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) $(CLOCK_SCRIPT) flow/scan/restitch.tcl flow/lib/changed_route.tcl,$(CLOCK_SCRIPT) $(CTS_SINK_DISTANCE))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt FUNC_SDC=$(SDC) $(OPENROAD) $(CLOCK_SCRIPT) > $(BUILD)/logs/4_cts.log 2>&1 \

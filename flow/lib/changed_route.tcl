@@ -263,7 +263,9 @@ proc flow::route_changed_nets {drc_report routed_file args} {
 # the same type that its leaf buffer's input net drives, where that buffer
 # lies at most half as far away as its own. Its clock arrival changes by
 # the difference between two leaves of one branch, which the timing repair
-# that follows sees.
+# that follows sees. With the measure "distance", the limit is in um from the
+# leaf buffer instead, so that the clock stage can move far sinks before any
+# route (flow/vlt/clock_skew.tcl).
 proc flow::pin_center {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -271,12 +273,14 @@ proc flow::pin_center {iterm} {
 proc flow::distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
-proc flow::reassign_clock_sinks {limit} {
+proc flow::reassign_clock_sinks {limit {measure slew}} {
   set moved {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach pin [sta::all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
-    if {$slew <= $limit} continue
+    if {$measure eq "slew" && $slew <= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
+    if {$measure eq "distance" && [[[$iterm getInst] getMaster] isBlock]} continue
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
     set name [get_full_name $pin]
@@ -293,6 +297,7 @@ proc flow::reassign_clock_sinks {limit} {
     }
     set here [flow::pin_center $iterm]
     set own [flow::distance $here [flow::pin_center $driver]]
+    if {$measure eq "distance" && $own <= $limit * $dbu} continue
     set best ""
     set best_distance $own
     if {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {

@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/lib/route.tcl
+source flow/lib/changed_route.tcl
 flow::threads
 
 set build [flow::env BUILD]
@@ -81,6 +82,24 @@ if {[flow::env CTS_KEEP_DELAY 0] == 0} {
   }
 }
 puts "tree: removed $removed delay buffers of the tree builder"
+
+# FAR SINKS
+# The builder's leaf clusters can leave a register far from its leaf
+# buffer: at global route of tree attempt t5, s4_desc[193]_reg sat 70 um
+# from its leaf buffer with 63 ps of clock slew at SS, and it was the pin
+# that failed sign-off's clock slew in run release-1.1-r1. The repair stage moves such a pin only where its leaf buffer
+# has siblings, and the branch pads below leave none, so with
+# CTS_SINK_DISTANCE (um) a register that far from its leaf buffer moves
+# here to a sibling leaf of the same branch at most half as far away
+# (flow::reassign_clock_sinks). Off by default, as in tree attempt t5.
+set sink_distance [flow::env CTS_SINK_DISTANCE 0]
+if {$sink_distance > 0} {
+  set moved_sinks [flow::reassign_clock_sinks $sink_distance distance]
+  puts "tree: [llength $moved_sinks] clock pins more than $sink_distance um from their leaf buffer moved to a nearer leaf"
+  foreach line $moved_sinks {
+    puts "  $line"
+  }
+}
 
 # CLOCK GATES
 # A gate that drives a subtree sets the latest branches, so it is upsized.

@@ -21,24 +21,44 @@ band. The power grid is drawn in runs/img/grid-g2.png.*
 ## Status
 
 **Release 1.0 is commit b26fcc6. `vlt` and `vlt_eco` are both signed off.
-Release 1.1 (register clock trees rebuilt for skew) is not made: its one
-run, release-1.1-r1, signed off neither level, and the flow's default clock
-stage stays release 1.0's tree.** A checkout of main has no `v1.0` tag, so
-release 1.0 is rebuilt with `git checkout b26fcc6 && make signoff` from an
-empty build folder.
+Release 1.1 is not made yet.** Its candidate is commit 29320d4, which keeps
+release 1.0's clock tree: its one `make signoff` from a fresh clone and an
+empty build folder (run release-1.1-r2, runs/release-1.1-r2.rst) ended
+`SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, with release 1.0's routed database (sha256 adbe57f3546a)
+and every one of its figures. The ECO of that run (`vlt_eco`) was still
+running when this README was last committed, so its verdict, the
+`--record` and `--release` runs of both levels, the tag `v1.1` and the
+hand-off views of both databases are open. A checkout of main has no
+`v1.0` tag, so release 1.0 is rebuilt with `git checkout b26fcc6 && make
+signoff` from an empty build folder, and the release 1.1 candidate with
+`git checkout 29320d4 && make signoff`.
 
-- Run release-1.1-r1 (runs/release-1.1-r1.rst) was one `make signoff` of
-  commit 488ecb4 from a fresh clone and an empty build folder, run alone.
-  It ended `SIGNOFF FAIL vlt: 27 passed; failed: clocks, record` (clock slew
-  72.9 ps at TT on 2 of 7,645 clock pins) and `SIGNOFF FAIL vlt_eco: 26
-  passed; failed: gatesim, routing, clocks, record`. The new tree is kept as
-  `flow/vlt/clock_skew.tcl` (`make signoff CLOCK_SCRIPT=flow/vlt/clock_skew.tcl`).
-- The project's clock report now reads the extracted SPEF one corner a
-  session and measures latency as sign-off does (the specification, Clock
-  tree). On run release-1.1-r1 it gave 372.6 and 375.7 ps of mean arrival at
-  SS and 60.8 ps of skew, equal to sign-off's figures.
+- The skew-balanced tree signed off neither level in run release-1.1-r1
+  (runs/release-1.1-r1.rst), one `make signoff` of commit 488ecb4: `SIGNOFF
+  FAIL vlt: 27 passed; failed: clocks, record` (clock slew 72.9 ps at TT on
+  2 of 7,645 clock pins) and `SIGNOFF FAIL vlt_eco: 26 passed; failed:
+  gatesim, routing, clocks, record`. It is kept as `flow/vlt/clock_skew.tcl`
+  (`make signoff CLOCK_SCRIPT=flow/vlt/clock_skew.tcl`), not the default.
+- Trees are now judged at global route as well (`make reports-grt`, the
+  clock report on the globally routed database). Release 1.0's tree reads
+  99.5 / 66.6 ps of `core_clk` skew there against 98.4 / 69.7 ps extracted.
+  The skew-balanced tree (attempt t5) reads 44.7 / 45.5 ps and 78.2 ps of
+  clock slew at TT on `s4_desc[193]_reg`, the pin that later failed
+  sign-off, so the global route would have rejected it before the detailed
+  route (runs/clock-trees.rst).
+- The release 1.1 targets that the trees tried missed are listed in
+  signoff/pending under keys of our own (`clock_tree:insertion`,
+  `clock_tree:skew`, `clock_tree:hold_buffers`, `clock_tree:setup_margin`,
+  `clock_tree:clock_power`), each with its best figure and cause. Their
+  name is no configuration of sign-off, so sign-off does not read them as
+  checks.
+- The project's clock report reads the extracted SPEF one corner a session
+  and measures latency as sign-off does (the specification, Clock tree). On
+  runs release-1.1-r1 and release-1.1-r2 it gave sign-off's mean arrivals
+  and skew to 0.1 ps.
 
-| Release 1.1 target | Release 1.0 | release-1.1-r1 (488ecb4) |
+| Release 1.1 target | Release 1.0, and release-1.1-r2 (29320d4) | release-1.1-r1 (488ecb4), skew-balanced tree |
 |---|---|---|
 | `core_clk` skew SS / FF, at most 40 / 25 ps | 98.4 / 69.7 ps | 60.8 / 53.1 ps, missed |
 | Mean insertion SS, at most 300 ps (`core_clk` / `csr_clk`) | 365.9 / 376.4 ps | 372.6 / 375.7 ps, missed |
@@ -46,8 +66,12 @@ empty build folder.
 | Hold buffers, at most 1,000 (scan link, core to core, port, core to csr) | 1,841 (900, 627, 311, 3) | 1,878 (679, 879, 317, 3), missed |
 | Setup SS `vlt` / `vlt_eco`, at least +30 / +20 ps | +25.8 / +18.1 ps | +15.6 / +1.8 ps, missed |
 | Clock power, below 4.59 mW; block power, at most 109.7 mW | 4.59 / 109.7 mW | 5.65 / 110.9 mW, missed |
-| Clock slew, at most 60 ps | 40.0 ps TT | 81.9 ps SS (our report), 72.9 ps TT (sign-off), missed |
+| Clock slew, at most 60 ps | 40.0 ps TT (sign-off), 49.0 ps SS (our report) | 81.9 ps SS (our report), 72.9 ps TT (sign-off), missed |
 | Scan shift simulation | pass | pass |
+
+The `vlt_eco` setup figure in the middle column is release 1.0's (run
+release-eco); that of run release-1.1-r2 was not in when this README was
+last committed.
 
 Release 1.0's figures:
 
@@ -167,22 +191,30 @@ Open:
   changed. vlt's repair stamps do not list scripts/repair.mk, whose held
   round count changed at 185502c; vlt's rounds ended after one round, so
   the count cannot change them, but that was reasoned, not rerun.
-- Release 1.1 (register clock trees rebuilt for skew): not made. Run
-  release-1.1-r1 met only the trees' mean gap, and its tree is not the
-  default. The skew balanced at the clock stage (31.0 ps SS, 24.6 ps FF)
-  did not survive routing and repair. The insertion target (300 ps at SS)
-  was missed by every tree tried (runs/clock-trees.rst, best 369.1 ps) and
-  is listed in signoff/pending. The SDC views are now written out with
+- Release 1.1 (register clock trees rebuilt for skew): not made. Its
+  candidate, commit 29320d4 with release 1.0's tree, signed off `vlt` in
+  run release-1.1-r2. Open: the verdict of its `vlt_eco`, the `--record`
+  and `--release` runs, the tag `v1.1`, and the views of both databases
+  built again from that run. Run release-1.1-r1 met only the trees' mean
+  gap with the skew-balanced tree, which is not the default. The skew
+  balanced at the clock stage (31.0 ps SS, 24.6 ps FF) was 44.7 / 45.5 ps
+  at global route and 60.8 / 53.1 ps extracted. The tree targets missed are
+  listed in signoff/pending (above). The SDC views are written out with
   their figures and reference pins, and a plain `sta` session reads them
   without the sign-off helper. On run release-1.1-r1's `vlt` database they
   gave the flow's port slacks within 0.49 ps over 655 ports in both modes at
   SS and FF, and `make test-check-views` failed a view that sources the
   helper, as it must. The views of release 1.0's databases were not built
   again with this writer.
+- Tree attempt t7 (the skew-balanced tree with far registers moved to a
+  nearer leaf at the clock stage, `CTS_SINK_DISTANCE=40`) is judged at
+  global route only; see runs/clock-trees.rst for its figures.
 - The router's pace: a `make signoff` of commit 22cd810 from an empty
   build folder on an idle machine took 2 h 25 min, its detailed route
   44 min on 12 threads (7.9 CPU hours), and that of run release-1.1-r1
-  48 min on 12 threads with the machine otherwise idle. Release 1.0's
+  48 min on 12 threads with the machine otherwise idle. On the machine of
+  run release-1.1-r2 the same route, alone, took 1 h 44 min and 18.9 CPU
+  hours, with the same iterations and the same routed database. Release 1.0's
   record of 2 h 10 min for the route came from a run beside other work, so
   the pace is mostly a matter of load. The M2 markers at the cells' pins
   remain most of the router's work (runs/route-probe.rst).
@@ -242,14 +274,19 @@ machine, took 2 h 25 min, 44 min of it in the detailed route on 12 threads.
 Run release-1.1-r1 took 2 h 18 min: 17 min to global route, 48 min of
 detailed route, 17 min of repair, finish and reports, about 10 min for the
 simulations and the sign-off of `vlt`, and 57 min for the ECO and its
-sign-off. The times in runs release-1.0 and release-eco came from runs
-beside other work.
+sign-off. On the slower machine of run release-1.1-r2 the stages to the
+global route took 28 min, the detailed route 1 h 45 min alone, repair,
+finish and reports 23 min, and the simulations and the sign-off of `vlt`
+27 min (runs/release-1.1-r2.rst). The times in runs release-1.0 and
+release-eco came from runs beside other work.
 
 Stage targets: `make synth`, `make floorplan` (with `make ir`, `make
 ir-shifted`, `make ir-placed` and `make grid-image`), `make gpl`, `make
 place`, `make cts`, `make grt`, `make route`, `make repair`, `make finish`
 (`FINISH_FROM=5_route` finishes the route without the repair stage), `make
-reports`. Each stage writes a database under build/vlt (`BLOCK=name`
+reports`, and `make reports-grt` (the clock report of the globally routed
+database, to judge a tree before the detailed route; `CLOCK_SCRIPT` and
+`CTS_SINK_DISTANCE` select the tree). Each stage writes a database under build/vlt (`BLOCK=name`
 for build/name, and `signoff run ... -D build=build/name` to judge it) and is
 redone only when the content of its inputs changes. `NUM_THREADS` pins the
 thread count of the stages (8 by default), and `ROUTE_THREADS` that of the
