@@ -153,3 +153,67 @@ The picture shows the tree of t5 at the clock stage: buffers blue, clock
 gates orange, macro branches red and register leaves grey. ``core_clk``
 enters at the south edge and ``csr_clk`` at the north edge, and it was drawn
 by ``scripts/clock_tree_dump.tcl`` and ``scripts/clock_tree_image.py``.
+
+Judged at global route
+----------------------
+
+Run release-1.1-r1 judged its tree at the clock stage alone, on the
+placement estimate. ``make reports-grt`` now gives the clock report of the
+globally routed database: each corner's session routes it again with the
+flow's layers and reserves and times the tree on those routes. The stages
+below ran at 3 threads from the placed database of run release-1.1-r2
+(commit 29320d4, the same as release 1.0's), so their figures can differ in
+the last digits from runs at 8 threads. Attempt t5 gave the same clock
+stage figures as before (31.0 ps of skew at SS, 24.6 ps at FF).
+
+.. list-table:: ``core_clk`` at global route (``5_1_grt_clock_report.rpt``)
+   :header-rows: 1
+
+   * - Tree
+     - Skew SS / FF
+     - Mean SS
+     - Branch spread SS
+     - Worst clock slew SS / TT
+     - Hold buffers
+     - Extracted skew SS / FF
+   * - release 1.0 (run release-1.1-r2)
+     - 99.5 / 66.6 ps
+     - 403.9 ps
+     - 85.4 ps
+     - 52.8 / 39.9 ps
+     - 1,818
+     - 98.4 / 69.7 ps
+   * - t5 (skew-balanced)
+     - 44.7 / 45.5 ps
+     - 390.0 ps
+     - 24.0 ps
+     - 63.0 / 78.2 ps
+     - 1,865
+     - 60.8 / 53.1 ps (run release-1.1-r1)
+   * - t7 (t5, far registers moved)
+     - T7SKEW
+     - T7MEAN
+     - T7SPREAD
+     - T7SLEW
+     - T7HOLD
+     - not routed
+
+For release 1.0's tree the global route predicts the extracted skew within
+3 ps. For t5 it shows half of the loss between the clock stage and the
+extracted tree (31.0 to 44.7 ps at SS, 24.6 to 45.5 ps at FF), and the clock
+slew of 78.2 ps at TT on ``s4_desc[193]_reg``, the pin that failed
+sign-off's clock slew in run release-1.1-r1 (72.9 ps). Judged there, t5
+would have been rejected before its detailed route. The spread of the branch
+means stayed at 24 ps while the whole skew grew, so the loss lies inside
+branches, between the leaves of one clock gate, more than between gates.
+
+``s4_desc[193]_reg`` sat 77.7 um from its leaf buffer at the clock stage
+(70 um at global route). Its leaf held one more register over 50 um away
+(``s4_desc[195]_reg``), and its other ten lay within about 25 um of the
+buffer. The builder's clusters of 12 within 40 um leave such
+outliers, and the repair stage's move of a far clock pin to a nearer leaf
+(``flow::reassign_clock_sinks``) needs a sibling leaf buffer on the same
+net, which the branch pads of t5 take away. Attempt t7
+(``CTS_SINK_DISTANCE=40``) makes the same move at the clock stage, before
+the pads: six registers more than 40 um from their leaf buffer moved to a
+leaf 3.4 to 17.2 um away, eight others had no nearer sibling.
