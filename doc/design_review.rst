@@ -359,7 +359,7 @@ Review of release 1.0
      - Each release run record gives the worst setup path at SS and the
        worst hold path at FF in each mode, from sign-off's timer reports,
        and what limits it.
-     - runs/release-1.1-r1.rst (Worst paths)
+     - runs/release-1.1-r1.rst and runs/release-1.1-r2.rst (Worst paths)
    * - H3
      - Release 1.0's figures came from stages built at four commits, and
        its route time (2 h 10 min) came from a run beside other work. A
@@ -369,7 +369,10 @@ Review of release 1.0
      - The README gives the corrected times, and release figures come from
        one ``make signoff`` at one commit from an empty build folder, run
        alone.
-     - run release-1.1-r1 (one commit, 2 h 18 min, route 48 min alone)
+     - run release-1.1-r1 (one commit, 2 h 18 min, route 48 min alone);
+       run release-1.1-r2 (one commit, 29320d4, route 1 h 45 min alone on
+       a slower machine, ``vlt`` signed off; its ECO not finished when last
+       recorded)
 
 Review of the skew-balanced clock tree
 --------------------------------------
@@ -377,7 +380,8 @@ Review of the skew-balanced clock tree
 A reading of the Clock tree section of the skew-balanced tree against the
 requirements alone, with cell delays from the kit's LVT Liberty at SS and FF.
 The tree is not the default (run release-1.1-r1), so the findings stand open
-for its next attempt.
+for its next attempt. Release 1.1's candidate (run release-1.1-r2) keeps
+release 1.0's tree, which the review of the plan covers.
 
 .. list-table::
    :header-rows: 1

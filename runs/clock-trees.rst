@@ -191,11 +191,11 @@ stage figures as before (31.0 ps of skew at SS, 24.6 ps at FF).
      - 1,865
      - 60.8 / 53.1 ps (run release-1.1-r1)
    * - t7 (t5, far registers moved)
-     - T7SKEW
-     - T7MEAN
-     - T7SPREAD
-     - T7SLEW
-     - T7HOLD
+     - 53.2 / 56.8 ps
+     - 390.3 ps
+     - 35.7 ps
+     - 53.3 / 39.2 ps
+     - 1,586
      - not routed
 
 For release 1.0's tree the global route predicts the extracted skew within
@@ -217,3 +217,28 @@ net, which the branch pads of t5 take away. Attempt t7
 (``CTS_SINK_DISTANCE=40``) makes the same move at the clock stage, before
 the pads: six registers more than 40 um from their leaf buffer moved to a
 leaf 3.4 to 17.2 um away, eight others had no nearer sibling.
+
+At the clock stage t7 had the skew of t5 (31.0 ps at SS, 23.2 ps at FF),
+269 pads and 1,353 hold buffers in the trial repair at FF (t5: 1,549). At
+global route its clock slew met the 60 ps target at every corner (53.3 ps
+at SS on ``s6_result[29]_reg``), and it needed 1,586 hold buffers against
+1,865 for t5 and 1,818 for release 1.0's tree. Its skew, however, was worse
+than t5's: 53.2 ps at SS and 56.8 ps at FF, with the 19-register gates of
+``u_port_table`` latest again, 13 ps later than in t5, and the trees' means
+16.2 ps apart at FF (target 15). Six moved registers cannot account for
+that. Two trees that were equal at the clock stage within 1 ps differ by
+about 10 ps of skew after the global route and its repair, so pads counted
+on the placement estimate do not hold a 40 ps skew at this size. t7 was
+not routed further.
+
+What the next attempt needs, from these figures: the branch balance done on
+the global-route parasitics after the repair of that stage (and checked
+again on the extracted tree), the far-register move of t7 for the slew, and
+a pad finer than one BUFx12 step (about 21 ps at SS), since the balance
+leaves up to one step between branches (review finding K5).
+
+.. image:: img/tree-t7-grt.png
+   :width: 600
+
+The tree of t7 on its globally routed database, drawn as the picture of t5
+above (``scripts/clock_tree_dump.tcl``, ``scripts/clock_tree_image.py``).

@@ -228,6 +228,36 @@ records beside this table give the cause and fix of each.
      - 0 judged markers (vlt)
      - 6,282.7 um2 cells
      - release-1.1-r1
+   * - tree-grt
+     - 02b914d
+     - global route of release 1.0's tree and of t5, 3 threads
+     - +30.3 ps (t5)
+     - 0
+     - +10.0 ps FF (t5)
+     - -
+     - -
+     - -
+     - clock-trees
+   * - tree-t7
+     - cf2b11b
+     - global route, 3 threads
+     - +30.0 ps
+     - 0
+     - +9.8 ps FF
+     - -
+     - -
+     - -
+     - clock-trees
+   * - release-1.1-r2
+     - 29320d4
+     - sign-off, PASS (vlt); vlt_eco running
+     - +25.8 ps
+     - 0
+     - +5.2 ps FF
+     - -
+     - 0 (vlt)
+     - 6,114.3 um2 cells
+     - release-1.1-r2
 
 CI on a clean clone
 -------------------
