@@ -141,16 +141,20 @@ CLOCK_SCRIPT ?= flow/vlt/clock.tcl
 # skew-balanced tree (tree attempt t7); empty leaves it off.
 CTS_SINK_DISTANCE ?=
 export CTS_SINK_DISTANCE
+# CLOCK_GRT_BALANCE=1 balances the skew-balanced tree's branches again at
+# global route (tree attempt t8).
+CLOCK_GRT_BALANCE ?=
+export CLOCK_GRT_BALANCE
 
 $(STAMPS)/cts: FORCE | $(BUILD)/3_place.odb
-	$(call stamp,$(BUILD)/3_place.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) $(CLOCK_SCRIPT) flow/scan/restitch.tcl flow/lib/changed_route.tcl,$(CLOCK_SCRIPT) $(CTS_SINK_DISTANCE))
+	$(call stamp,$(BUILD)/3_place.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) $(CLOCK_SCRIPT) flow/scan/restitch.tcl flow/lib/changed_route.tcl flow/lib/clock_balance.tcl,$(CLOCK_SCRIPT) $(CTS_SINK_DISTANCE))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt FUNC_SDC=$(SDC) $(OPENROAD) $(CLOCK_SCRIPT) > $(BUILD)/logs/4_cts.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }
 
 $(STAMPS)/grt: FORCE | $(BUILD)/4_cts.odb
-	$(call stamp,$(BUILD)/4_cts.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) flow/vlt/global_route.tcl flow/vlt/route_layers.tcl,)
+	$(call stamp,$(BUILD)/4_cts.odb $(SETUP) $(SDC) $(ROUTE_LIBRARY) flow/vlt/global_route.tcl flow/vlt/route_layers.tcl flow/lib/clock_balance.tcl,$(CLOCK_GRT_BALANCE))
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 	FUNC_SDC=$(SDC) $(OPENROAD) flow/vlt/global_route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 \

@@ -69,9 +69,40 @@ check_placement
 global_connect
 estimate_parasitics -global_routing
 
+# BRANCH BALANCE ON THE GLOBAL ROUTES
+# With CLOCK_GRT_BALANCE=1 (tree attempt t8, for the skew-balanced tree),
+# the branches are balanced again here, on the global routes after repair,
+# with the clock stage's pads and procedure (flow/lib/clock_balance.tcl),
+# and setup and hold are repaired again. Off by default.
+set grt_pads 0
+if {[flow::env CLOCK_GRT_BALANCE 0]} {
+  source flow/lib/clock_balance.tcl
+  set block [ord::get_db_block]
+  set pad_cell [flow::env CTS_PAD_CELL BUFx12_ASAP7_75t_L]
+  set pad_step [flow::env CTS_PAD_STEP 30.0]
+  set pad_tolerance [flow::env CTS_PAD_TOLERANCE 10.0]
+  set pads 0
+  set grt_pads [flow::balance_branches ss {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }]
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  incr hold_buffers [flow::repair_hold $hold_margin $setup_margin]
+  incr shift_hold_buffers [flow::repair_shift_hold $hold_margin]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_congestion_balance.rpt
+  check_placement
+  global_connect
+  estimate_parasitics -global_routing
+}
+
 flow::report 5_repair.rpt {
   puts "after global route and repair"
   flow::timing_summary
   puts "hold buffers added here: $hold_buffers functional, $shift_hold_buffers on the scan chains"
+  puts "clock pads added here: $grt_pads"
 }
 flow::write_stage $build/5_1_grt.odb
