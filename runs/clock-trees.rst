@@ -197,6 +197,13 @@ stage figures as before (31.0 ps of skew at SS, 24.6 ps at FF).
      - 53.3 / 39.2 ps
      - 1,586
      - not routed
+   * - t8 (t7, branches balanced again at global route)
+     - 48.3 / 43.5 ps
+     - 414.6 ps
+     - 47.3 ps
+     - 52.8 / 41.1 ps
+     - 1,972
+     - not routed
 
 For release 1.0's tree the global route predicts the extracted skew within
 3 ps. For t5 it shows half of the loss between the clock stage and the
@@ -242,3 +249,30 @@ leaves up to one step between branches (review finding K5).
 
 The tree of t7 on its globally routed database, drawn as the picture of t5
 above (``scripts/clock_tree_dump.tcl``, ``scripts/clock_tree_image.py``).
+
+Attempt t8 (``CLOCK_GRT_BALANCE=1`` with t7's tree) ran the clock stage's
+branch balance again in the global route stage, after its repair, on the
+global routes: each pass adds the pads, legalises them, routes the changed
+nets again and times the tree on the new routes, and setup and hold are
+repaired once more at the end (flow/lib/clock_balance.tcl, now shared with
+the clock stage, which gave t7's clock stage figures again to the last
+digit). Three passes added 415 pads (216, 174 and 25). The skew came down
+only from 53.2 / 56.8 to 48.3 / 43.5 ps, the spread of the branch means
+grew from 35.7 to 47.3 ps, the mean insertion rose by 24 ps to 414.6 ps,
+``csr_clk``'s tree, which has no pads, fell 25.9 ps (SS) and 31.2 ps (FF)
+behind, and the hold buffers rose to 1,972. Every pass moves the routes of
+the branches that it does not pad, so the balance chases its own changes,
+and pads only ever add insertion. t8 is rejected at global route.
+
+Taken together, t5, t7 and t8 show that a skew of 40 ps at this size is not
+reached by padding the builder's branches, on the placement estimate or on
+the global routes. The next attempt should change the tree's structure
+rather than its pads: a fixed trunk (an H-tree or fishbone of the ports'
+buffers to the clock gates' regions) with the builder only below each gate,
+so that the gated branches share most of their path and the uncommon part
+is short.
+
+.. image:: img/tree-t8-grt.png
+   :width: 600
+
+The tree of t8 on its globally routed database.

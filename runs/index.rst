@@ -248,6 +248,16 @@ records beside this table give the cause and fix of each.
      - -
      - -
      - clock-trees
+   * - tree-t8
+     - e912a62
+     - global route, 3 threads
+     - +30.7 ps
+     - 0
+     - +9.4 ps FF
+     - -
+     - -
+     - -
+     - clock-trees
    * - release-1.1-r2
      - 29320d4
      - sign-off, PASS (vlt); vlt_eco running
