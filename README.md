@@ -206,9 +206,14 @@ Open:
   SS and FF, and `make test-check-views` failed a view that sources the
   helper, as it must. The views of release 1.0's databases were not built
   again with this writer.
-- Tree attempt t7 (the skew-balanced tree with far registers moved to a
-  nearer leaf at the clock stage, `CTS_SINK_DISTANCE=40`) is judged at
-  global route only; see runs/clock-trees.rst for its figures.
+- Tree attempts t7 (far registers moved to a nearer leaf at the clock
+  stage, `CTS_SINK_DISTANCE=40`) and t8 (t7 with the branches balanced
+  again on the global routes, `CLOCK_GRT_BALANCE=1`) were judged at global
+  route only and rejected there: t7 met the clock slew target but had 53.2
+  / 56.8 ps of skew, t8 48.3 / 43.5 ps with 24 ps more insertion, the
+  trees' means 26 to 31 ps apart and 1,972 hold buffers
+  (runs/clock-trees.rst). Padding the builder's branches does not reach
+  40 ps at this size; the next attempt should change the trunk.
 - The router's pace: a `make signoff` of commit 22cd810 from an empty
   build folder on an idle machine took 2 h 25 min, its detailed route
   44 min on 12 threads (7.9 CPU hours), and that of run release-1.1-r1
