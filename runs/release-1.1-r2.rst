@@ -13,19 +13,29 @@ What ran beside it: the ``.ci/run`` check of the same commit (4 threads)
 until 18:15, through synthesis, placement and the clock stage; nothing
 during the global and detailed route; from 20:17 the clock tree experiments
 at global route (3 threads, runs/clock-trees.rst) during the repair, the
-sign-off of ``vlt`` and the ECO.
+sign-off of ``vlt`` and the ECO; from 22:21 the ``--release`` run of
+``vlt`` (6 jobs, in a copy of the clone) during the sign-off of
+``vlt_eco``.
 
-Status when this record was written
------------------------------------
+Verdicts
+--------
 
-- ``vlt``: ``SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna,
-  rebuilt, levels, faults``, with scan-sim, reset-sim and the formal check
-  passing. The routed database is the same as release 1.0's (sha256 of
+The run ended at 22:36, 4 h 40 min after it began, with both levels signed
+off and the project's reports, simulations and formal check passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+- ``vlt``: the routed database is the same as release 1.0's (sha256 of
   5_route.odb begins adbe57f3546a), and every figure below equals release
   1.0's.
-- ``vlt_eco``: the ECO was still running (functional round from 21:00) when
-  this record was committed. Its verdict, the ``--record`` and ``--release``
-  runs, the tag and the hand-off views are not done yet.
+- ``vlt_eco``: the ECO's held rounds ended on 53, 39, 22, 4, 2 and 0
+  markers, as in run release-eco, and its figures equal that run's (setup
+  +18.1 ps, hold +5.6 ps, 0.122% of cells changed).
+- The ``record`` check of both levels passed against runs/signoff.csv
+  (17 and 18 items), and the clone's runs/signoff.csv was left unchanged.
 
 .. code-block:: text
 
@@ -36,6 +46,22 @@ Status when this record was written
    PASS  drc          3 of 3 items passed, 1277 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release steps
+-------------
+
+After the run, in the same clone (``vlt`` in a copy of it, so that it could
+run beside the sign-off of ``vlt_eco``), at commit 29320d4:
+
+.. code-block:: text
+
+   signoff run signoff/vlt.toml --release      SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/vlt_eco.toml --release  still running when this record was committed
+   signoff run signoff/vlt.toml --record       still running when this record was committed
+   signoff run signoff/vlt_eco.toml --record   not run in this session
+   make views      PASS, worst port slack difference 0.833 ps over 655 ports (func, shift; SS, FF)
+   make views-eco  The views of run release-1.1-r2's vlt_eco database were being checked when this README was last committed.
+
 
 Figures of ``vlt``
 ------------------
@@ -86,6 +112,11 @@ sign-off's own timer reports (build/signoff/vlt/timing/MODE/CORNER).
    shift SS setup: core_rst_n -> in_ready (maximum delay), slack 3.6374 ns
    shift FF hold:  s1_desc[128]_reg -> s2_desc[128]_reg, slack 0.0052 ns
 
+   vlt_eco func  SS setup: command_index[3]_reg -> u_port_table.s2_error_reg, slack 0.0181 ns
+   vlt_eco func  FF hold:  u_counter.c6_result[40]_reg -> result[40]_reg, slack 0.0056 ns
+   vlt_eco shift SS setup: core_rst_n -> in_ready (maximum delay), slack 3.6244 ns
+   vlt_eco shift FF hold:  u_counter.c6_result[40]_reg -> result[40]_reg, slack 0.0056 ns
+
 The setup path, in the timer's words (clock path cut to its ends):
 
 .. code-block:: text
@@ -113,7 +144,11 @@ capture clock the result gate's, 360 ps after its edge, so the two gates'
 branches cost it 58 ps less the 38 ps of common path pessimism returned.
 The hold limit is a pipeline register pair of the descriptor (S1 to S2),
 which the post-route repair left at its 5 ps margin. The shift mode's worst
-setup path is the reset port's maximum delay, with 3.6 ns to spare.
+setup path is the reset port's maximum delay, with 3.6 ns to spare. In
+``vlt_eco`` the 10% wider wire capacitance moves the setup limit to another
+endpoint of the same command index fan-out, and the hold limit to the
+counter result's copy into the command result register, both left by the
+ECO's repair at its margins.
 
 Time by stage
 -------------
@@ -152,6 +187,9 @@ the same iterations and the same routed database.
    * - sign-off of ``vlt``
      - 20:36
      - 22.4
-   * - ECO and sign-off of ``vlt_eco``
+   * - ECO: swap, functional round, six held rounds, shift round, finish
      - 20:59
-     - running
+     - 75
+   * - sign-off of ``vlt_eco``
+     - 22:14
+     - 22
