@@ -32,14 +32,17 @@ are release 1.0's (routed database sha256 adbe57f3546a, the ECO's held
 rounds 53, 39, 22, 4, 2, 0) and so are its figures. What it adds: the
 figures come from one commit and one build, the SDC views are written out
 and read without the sign-off helper, the clock report gives sign-off's
-latency and skew and can judge a tree at global route, and the run records
-give the worst paths. The tree targets of release 1.1 were missed by every
+latency and skew, and the run records give the worst paths. The clock
+report at global route came later (commit 02b914d). The tree targets of release 1.1 were missed by every
 tree tried and are listed in signoff/pending (below). A checkout of main
 has no tags, so release 1.0 is rebuilt with `git checkout b26fcc6 && make
 signoff` and release 1.1 with `git checkout 29320d4 && make signoff`, each
-from an empty build folder. The commits after 29320d4 change documents,
-reports and switches of the tree experiments (off by default); a `make
-signoff` of them was not run.
+from an empty build folder. The commits after 29320d4 change documents
+and report scripts, add the tree experiments' switches (off by default),
+move the global route's layer settings into flow/vlt/route_layers.tcl and
+the branch balance into flow/lib/clock_balance.tcl, and give the clock-pin
+move a distance measure; by reading, none changes the default flow's
+result, but no `make signoff` of them was run.
 
 - The skew-balanced tree signed off neither level in run release-1.1-r1
   (runs/release-1.1-r1.rst), one `make signoff` of commit 488ecb4: `SIGNOFF
