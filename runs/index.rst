@@ -260,7 +260,7 @@ records beside this table give the cause and fix of each.
      - clock-trees
    * - release-1.1-r2
      - 29320d4
-     - sign-off, PASS (vlt); vlt_eco running
+     - sign-off, PASS (vlt, vlt_eco); --release PASS on both; release 1.1
      - +25.8 ps
      - 0
      - +5.2 ps FF

@@ -56,11 +56,11 @@ run beside the sign-off of ``vlt_eco``), at commit 29320d4:
 .. code-block:: text
 
    signoff run signoff/vlt.toml --release      SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   signoff run signoff/vlt_eco.toml --release  still running when this record was committed
+   signoff run signoff/vlt_eco.toml --release  SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    signoff run signoff/vlt.toml --record       still running when this record was committed
-   signoff run signoff/vlt_eco.toml --record   not run in this session
+   signoff run signoff/vlt_eco.toml --record   started at 23:12, not ended when this record was committed
    make views      PASS, worst port slack difference 0.833 ps over 655 ports (func, shift; SS, FF)
-   make views-eco  The views of run release-1.1-r2's vlt_eco database were being checked when this README was last committed.
+   make views-eco  PASS, worst port slack difference 0.513 ps over 655 ports (func, shift; SS, FF)
 
 
 Figures of ``vlt``

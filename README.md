@@ -25,7 +25,7 @@ one `make signoff` from a fresh clone and an empty build folder (run
 release-1.1-r2, runs/release-1.1-r2.rst) signed off both levels:
 `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults` and `SIGNOFF PASS vlt_eco: 30 passed; not applicable:
-antenna, rebuilt, levels, faults`.** `signoff run --release` at 29320d4 ended `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`; that of `vlt_eco` was still running when this README was last committed, and its verdict is open. The `--record` run of `vlt` was still running when this README was last committed; that of `vlt_eco` was not run in this session (its figures equal the recorded ones, and its record check passed). The tag `v1.1` waits for the `vlt_eco` release run.
+antenna, rebuilt, levels, faults`.** `signoff run --release` at 29320d4 ended `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`. The `--record` run of `vlt` was still running when this README was last committed; that of `vlt_eco` began at 23:12 and had not ended when this README was last committed. The tag `v1.1` was set on 29320d4 in this checkout; tags do not come back with a new checkout, so this README is the record.
 
 Release 1.1 keeps release 1.0's clock tree, so its design and databases
 are release 1.0's (routed database sha256 adbe57f3546a, the ECO's held
@@ -191,7 +191,7 @@ Closed:
 - `signoff run --release`: SIGNOFF PASS on both `vlt` and `vlt_eco` at b26fcc6 (run release-eco).
 - Release 1.0: commit b26fcc6, tag `v1.0`.
 - Release 1.1: commit 29320d4, built and signed off by one `make signoff`
-  from an empty build folder (run release-1.1-r2). `signoff run --release` at 29320d4 ended `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`; that of `vlt_eco` was still running when this README was last committed, and its verdict is open.
+  from an empty build folder (run release-1.1-r2). `signoff run --release` at 29320d4 ended `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`.
 - The CI failure of the last session's stop: a signoff/pending row keyed
   `vlt:clock_tree:insertion` named no check, so sign-off stopped with
   SIGNOFF ERROR in the function stage. It is keyed `clock_tree:insertion`
@@ -221,7 +221,7 @@ Open:
   test-check-views` failed a view that sources the helper, as it must.
   Built again from run release-1.1-r2's `vlt` database, `make views`
   passed with a worst difference of 0.833 ps (func and shift, SS and FF).
-  The views of run release-1.1-r2's `vlt_eco` database were being checked when this README was last committed.
+  From run release-1.1-r2's `vlt_eco` database, `make views-eco` passed with a worst difference of 0.513 ps.
 - Tree attempts t7 (far registers moved to a nearer leaf at the clock
   stage, `CTS_SINK_DISTANCE=40`) and t8 (t7 with the branches balanced
   again on the global routes, `CLOCK_GRT_BALANCE=1`) were judged at global
