@@ -35,7 +35,11 @@ off and the project's reports, simulations and formal check passing:
   markers, as in run release-eco, and its figures equal that run's (setup
   +18.1 ps, hold +5.6 ps, 0.122% of cells changed).
 - The ``record`` check of both levels passed against runs/signoff.csv
-  (17 and 18 items), and the clone's runs/signoff.csv was left unchanged.
+  (17 and 18 items). The ``--record`` run of ``vlt`` then renewed four rows
+  in their last digits: power 109.701 to 109.695 mW, wire length 456,280
+  to 456,210 um, setup 0.025773 to 0.025772 ns and hold 0.005241 to
+  0.005242 ns. The old rows came from an earlier sign-off run of release
+  1.0; the cause of the difference was not looked into.
 
 .. code-block:: text
 
@@ -57,7 +61,8 @@ run beside the sign-off of ``vlt_eco``), at commit 29320d4:
 
    signoff run signoff/vlt.toml --release      SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    signoff run signoff/vlt_eco.toml --release  SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   signoff run signoff/vlt.toml --record       still running when this record was committed
+   signoff run signoff/vlt.toml --record       SIGNOFF PASS vlt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+                                               renewed four vlt rows in runs/signoff.csv in their last digits (below)
    signoff run signoff/vlt_eco.toml --record   started at 23:12, not ended when this record was committed
    make views      PASS, worst port slack difference 0.833 ps over 655 ports (func, shift; SS, FF)
    make views-eco  PASS, worst port slack difference 0.513 ps over 655 ports (func, shift; SS, FF)

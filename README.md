@@ -25,11 +25,12 @@ one `make signoff` from a fresh clone and an empty build folder (run
 release-1.1-r2, runs/release-1.1-r2.rst) signed off both levels:
 `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults` and `SIGNOFF PASS vlt_eco: 30 passed; not applicable:
-antenna, rebuilt, levels, faults`.** `signoff run --release` at 29320d4 ended `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`. The `--record` run of `vlt` was still running when this README was last committed; that of `vlt_eco` began at 23:12 and had not ended when this README was last committed. The tag `v1.1` was set on 29320d4 in this checkout; tags do not come back with a new checkout, so this README is the record.
+antenna, rebuilt, levels, faults`.** `signoff run --release` at 29320d4 ended `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`. The `--record` run of `vlt` passed and renewed four rows of runs/signoff.csv in their last digits (power 109.701 to 109.695 mW, wire length 456,280 to 456,210 um; runs/release-1.1-r2.rst); that of `vlt_eco` began at 23:12 and had not ended when this README was last committed. The tag `v1.1` was set on 29320d4 in this checkout; tags do not come back with a new checkout, so this README is the record.
 
 Release 1.1 keeps release 1.0's clock tree, so its design and databases
 are release 1.0's (routed database sha256 adbe57f3546a, the ECO's held
-rounds 53, 39, 22, 4, 2, 0) and so are its figures. What it adds: the
+rounds 53, 39, 22, 4, 2, 0) and so are its figures as this README gives
+them. What it adds: the
 figures come from one commit and one build, the SDC views are written out
 and read without the sign-off helper, the clock report gives sign-off's
 latency and skew, and the run records give the worst paths. The clock
