@@ -62,7 +62,7 @@ run beside the sign-off of ``vlt_eco``), at commit 29320d4:
    signoff run signoff/vlt.toml --release      SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    signoff run signoff/vlt_eco.toml --release  SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    signoff run signoff/vlt.toml --record       SIGNOFF PASS vlt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-                                               renewed four vlt rows in runs/signoff.csv in their last digits (below)
+                                               renewed four vlt rows in runs/signoff.csv in their last digits (see Verdicts)
    signoff run signoff/vlt_eco.toml --record   started at 23:12, not ended when this record was committed
    make views      PASS, worst port slack difference 0.833 ps over 655 ports (func, shift; SS, FF)
    make views-eco  PASS, worst port slack difference 0.513 ps over 655 ports (func, shift; SS, FF)

@@ -81,7 +81,7 @@ result, but no `make signoff` of them was run.
 | Scan shift simulation | pass | pass |
 
 The figures of release 1.0 (runs release-1.0 and release-eco) and of run
-release-1.1-r2 are the same to the last digit.
+release-1.1-r2 are the same as given here (runs/signoff.csv differs in last digits, see runs/release-1.1-r2.rst).
 
 Release 1.0's figures:
 
