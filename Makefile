@@ -22,7 +22,7 @@ LIBRARY := flow/lib/flow.tcl
 SETUP := flow/vlt/setup.tcl $(LIBRARY) $(KIT_DIR)/lib/SS.list
 SDC := constraints/vlt_func.sdc
 
-.PHONY: all kit synth floorplan ir ir-shifted ir-placed grid-image gpl place cts grt route finish reports reports-grt signoff check-floorplan test-check-floorplan test-check-supplies test-ir-loads ci clean
+.PHONY: all kit synth floorplan ir ir-shifted ir-placed grid-image gpl place cts grt route finish reports reports-grt signoff check-floorplan test-check-floorplan check-spares test-check-spares test-check-supplies test-ir-loads ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -121,12 +121,12 @@ $(BUILD)/3_1_gpl.odb: $(STAMPS)/gpl
 	  || { tail -20 $(BUILD)/logs/3_1_gpl.log; exit 1; }
 
 $(STAMPS)/place: FORCE | $(BUILD)/3_1_gpl.odb
-	$(call stamp,$(BUILD)/3_1_gpl.odb $(SETUP) $(SDC) flow/vlt/place.tcl flow/scan/stitch.tcl flow/lib/layout_image.py,)
+	$(call stamp,$(BUILD)/3_1_gpl.odb $(SETUP) $(SDC) flow/vlt/place.tcl flow/vlt/spares.tcl flow/scan/stitch.tcl flow/lib/layout_image.py,)
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	PLACE_STEP=detail SDC=$(SDC) $(OPENROAD) flow/vlt/place.tcl > $(BUILD)/logs/3_place.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/3_place.log; exit 1; }
-	$(PYTHON) flow/lib/layout_image.py $(BUILD)/3_place.def $(BUILD)/reports/3_place.png
+	$(PYTHON) flow/lib/layout_image.py $(BUILD)/3_place.def $(BUILD)/reports/3_place.png spare_g
 
 gpl: $(BUILD)/3_1_gpl.odb
 place: $(BUILD)/3_place.odb
@@ -208,7 +208,8 @@ reports: $(BUILD)/6_final.odb
 	  || { tail -20 $(BUILD)/logs/area_report.log; exit 1; }
 	CENSUS_DATABASE=$< $(OPENROAD) scripts/hold_census.tcl > $(BUILD)/logs/hold_census.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/hold_census.log; exit 1; }
-	@cat $(BUILD)/reports/clock_report.rpt $(BUILD)/reports/area_report.rpt $(BUILD)/reports/hold_census.rpt
+	CHECK_DATABASE=$< $(SPARE_CHECK) > $(BUILD)/reports/spares.rpt 2>&1 || { cat $(BUILD)/reports/spares.rpt; exit 1; }
+	@cat $(BUILD)/reports/clock_report.rpt $(BUILD)/reports/area_report.rpt $(BUILD)/reports/hold_census.rpt $(BUILD)/reports/spares.rpt
 
 # The clock report of a tree at global route: the globally routed database,
 # routed again in each corner's session with the flow's layers. Its reports
@@ -228,6 +229,38 @@ signoff: reports
 	$(MAKE) scan-sim reset-sim formal
 	signoff run signoff/vlt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); \
 	  status=$$?; $(MAKE) signoff-eco || status=1; exit $$status
+
+# SPARE CELLS
+# The spare groups of any database against the list written at placement:
+# each spare where it was placed, tied and dont_touch, of no banned type,
+# their share of the standard-cell area and their reach from every register.
+SPARE_DATABASE ?= $(BUILD)/3_place.odb
+SPARE_LIST ?= $(BUILD)/spares.txt
+SPARE_CHECK = SPARE_LIST=$(SPARE_LIST) openroad -no_init -no_splash -threads 1 -exit scripts/check_spares.tcl
+
+$(BUILD)/spares.txt: $(BUILD)/3_place.odb
+	@test -f $@
+
+check-spares: $(SPARE_DATABASE) $(SPARE_LIST)
+	CHECK_DATABASE=$< $(SPARE_CHECK)
+
+# The check must fail on a spare moved by ten sites, and on a register left
+# with no group within 30 um.
+SPARE_CASES := spare_moved:placement spare_far:distance
+
+test-check-spares: $(SPARE_DATABASE) $(SPARE_LIST)
+	@mkdir -p $(BUILD)/tests
+	@for entry in $(SPARE_CASES); do \
+	  case=$${entry%%:*}; item=$${entry#*:}; \
+	  SOURCE=$< TARGET=$(BUILD)/tests/$$case.odb $(OPENROAD) tests/cases/$$case.tcl > $(BUILD)/tests/$$case.log 2>&1 \
+	    || { tail -20 $(BUILD)/tests/$$case.log; exit 1; }; \
+	  if CHECK_DATABASE=$(BUILD)/tests/$$case.odb $(SPARE_CHECK) > $(BUILD)/tests/check_$$case.log 2>&1; then \
+	    echo "test-check-spares: the check passed the case $$case"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$item " $(BUILD)/tests/check_$$case.log || { echo "test-check-spares: $$case failed, but not on $$item"; exit 1; }; \
+	  rm -f $(BUILD)/tests/$$case.odb; \
+	  echo "test-check-spares: the check failed on $$case, as it must"; \
+	done
 
 # FLOORPLAN CHECK
 # CI runs it on the globally placed database. CHECK_DATABASE names another.

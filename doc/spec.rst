@@ -198,8 +198,8 @@ Test
 
 The block has full scan in 16 chains shifted at 100 MHz. Chains 0 to 14 hold
 the ``core_clk`` flops in balanced lengths and chain 15 the ``csr_clk`` flops,
-so no chain changes clock. The six reset synchronizer flops stay out of the
-chains. Scan flops (``SDFHx*``, which have only a QN output) are swapped in by
+so no chain changes clock. The six reset synchronizer flops and the spare
+flops (see Spare cells) stay out of the chains. Scan flops (``SDFHx*``, which have only a QN output) are swapped in by
 our own script after synthesis, before placement, and stitched by location
 after global placement. With 7,639 scan flops the ``core_clk`` chains hold
 491 or 492 flops each and chain 15 holds 271. The hold on each chain's scan
@@ -524,6 +524,146 @@ Implementation
   arcs are grouped unlike those of the SS file, so OpenROAD warns (STA-1111)
   when both corners are loaded in one session. Sign-off times one corner at
   a time and is not affected.
+
+Spare cells
+-----------
+
+Spare gates and flops are spread over the standard-cell area, so that a late
+logic change can be made in metal alone on a block whose base layers are
+taped out. They are placed after global placement and before the clock tree
+by flow/vlt/spares.tcl, and every register of the block must lie within
+20 um (Manhattan) of a spare group.
+
+The group
+^^^^^^^^^
+
+The changes we expect are small additions to the control of a pipeline
+stage: a new condition on a drop, select or enable flag (a comparison of a
+field against a constant, which is a tree of NAND and NOR gates), a changed
+multiplexer select, a parity or compare term, a flag delayed by one more
+cycle, and the repair of a long rerouted net. Each group therefore holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (LVT)
+     - Count
+     - Area (um2)
+     - Serves
+   * - ``INVx2``
+     - 2
+     - 0.117
+     - polarity of any term, select of the multiplexer
+   * - ``NAND2x1``
+     - 3
+     - 0.262
+     - AND and OR trees, compare against a constant
+   * - ``NOR2x1``
+     - 3
+     - 0.262
+     - AND and OR trees, compare against a constant
+   * - ``NAND3x1``
+     - 1
+     - 0.160
+     - wider tree levels
+   * - ``NOR3x1``
+     - 1
+     - 0.160
+     - wider tree levels
+   * - ``AOI21x1``
+     - 1
+     - 0.117
+     - a gated term merged into an existing flag
+   * - ``OAI21x1``
+     - 1
+     - 0.117
+     - the same, with the opposite polarity
+   * - ``XOR2x1``
+     - 1
+     - 0.175
+     - parity and equality terms
+   * - ``AO22x1``
+     - 1
+     - 0.131
+     - a 2-input multiplexer with ``INVx2`` on its select (the kit has no
+       multiplexer cell)
+   * - ``BUFx8``
+     - 1
+     - 0.175
+     - repair of a long net that a change lengthens
+   * - ``DFFHQNx1``
+     - 2
+     - 0.583
+     - one more pipeline stage of a flag
+   * - ``TIELOx1``
+     - 1
+     - 0.044
+     - holds every input of the group low
+
+A group holds 18 cells and 2.302 um2. Every cell is LVT, so that none is
+banned by the kit update (SLVT sequential cells and the 333 families) and
+the SLVT share is not touched. The flops are plain ``DFFHQNx1`` cells, the
+flavour that the design's own flops take, with their clock and data inputs
+tied low.
+
+Pitch and count
+^^^^^^^^^^^^^^^
+
+The groups stand on a staggered lattice: points 30 um apart in a row, rows
+15 um apart, every other row shifted by 15 um. Every point of the core is
+then within 15 um (Manhattan) of a lattice point. A point that falls on a
+macro or its halo moves to the nearest place with 2.6 um of four free rows,
+which fits the narrowest channel, and a point with no register within 15 um
+is left out. A register that is still further than 15 um from every group
+gets a group beside it. The 5 um between this reach and the 20 um limit
+covers legalization and the moves of later repair.
+
+In attempt t14 (release 1.1's global placement, spares added at detailed
+placement) this gave 57 groups, 46 on the lattice and 11 beside registers:
+1,026 cells, 114 of them flops, and 131.3 um2, 2.27% of the 5,786 um2 of
+standard cells at placement. The largest distance from a register to the
+centre of its nearest group was 15.17 um.
+
+Keeping the spares
+^^^^^^^^^^^^^^^^^^
+
+- Each group's inputs hang on a net of its own, driven by its ``TIELOx1``,
+  and its outputs are open.
+- Every spare cell and every tie net is dont_touch, so that no repair
+  resizes, buffers or removes them. The tree builder accepts the dont_touch
+  flops, since their clock pins are tied and no clock reaches them.
+- The spares are legalized with the logic and then locked. The legalization
+  of the clock, repair and ECO stages locks every cell it may not move and
+  places again only those, so the spares stay locked.
+- The spare flops are on no scan chain and in no clock tree.
+- ``make check-spares`` compares a database with the list that placement
+  writes (build/vlt/spares.txt): each spare's cell, place, orientation and
+  lock, its ties and open outputs, dont_touch, banned types, the area share
+  and the largest distance from a register. ``make signoff`` runs it on the
+  final database of ``vlt`` and, against the same list, of ``vlt_eco``. CI
+  runs it on the placed database, with two cases on which it must fail (a
+  spare moved by ten sites, and a register left with no group within
+  30 um).
+
+Taking a spare
+^^^^^^^^^^^^^^
+
+A metal-only change takes the spares nearest to the logic it changes. For
+each spare used, the change:
+
+- disconnects the inputs it uses from the group's tie net and connects them
+  to the new signals,
+- connects the output to a new net, and
+- for a flop, connects ``CLK`` to the nearest leaf of the clock tree that
+  clocks the neighbouring registers.
+
+The cells do not move, so the base layers and the cells' own M1 stay as they
+are. A rewired pin is reached by a new via on V1 and wiring on M2 and above,
+and the tie net loses the wires to the pins it no longer holds. The masks
+that a change touches are therefore V1 and M2 up to the highest layer that
+its rerouted nets use. The router's top layer for the changed nets bounds
+that set, so a change whose spares are close to its logic can be held to
+V1, M2, V2 and M3.
 
 Kit update
 ----------

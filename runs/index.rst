@@ -4,6 +4,8 @@ Runs
 One row for each run that decided something. Slacks are at SS unless a column
 says otherwise, and a dash marks a figure that the stage does not give. The
 records beside this table give the cause and fix of each.
+How the releases were built, and what main changed between them, is told in
+history.rst.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +200,16 @@ records beside this table give the cause and fix of each.
      - 0 router, 0 deck markers in the judged rules
      - 60.3%, 40,095 cells (11 added, 38 resized)
      - release-eco
+   * - clean-22cd810
+     - 22cd810
+     - make signoff from a clean checkout and an empty build folder: vlt and vlt_eco SIGNOFF PASS, release 1.0's figures to the last digit
+     - +25.8 ps (sign-off, func SS)
+     - 0
+     - +5.2 ps func and shift FF, +7.2 ps shift SS
+     - 0
+     - 0 router, 0 deck markers in the judged rules
+     - 60.3% of 30,464 um2, 40,084 cells, 1,841 hold buffers
+     - history
    * - tree-v3 to tree-t4
      - 22cd810 with working changes
      - clock tree
@@ -311,6 +323,14 @@ records beside this table give the cause and fix of each.
 
 CI on a clean clone
 -------------------
+
+``.ci/run`` on a clean clone passed all ten steps at commits 29320d4 and
+8d2f215 (``ci: 10 passed, 0 failed``), the run of 8d2f215 with an empty
+HOME in about 27 minutes beside other runs. Before 29320d4 its function
+stage stopped with SIGNOFF ERROR on a signoff/pending row keyed
+``vlt:clock_tree:insertion``, which names no check (history.rst).
+``.ci/run`` of commits f243faa and 0a0e841 ran beside run release-1.2-c1,
+and their results are not recorded, so none is recorded after 8d2f215.
 
 ``.ci/run`` on a fresh clone of commit 01d73e5 with an empty HOME passed all
 ten steps in about 20 minutes (``ci: 10 passed, 0 failed``, 4 flow threads,

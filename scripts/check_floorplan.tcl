@@ -166,6 +166,7 @@ verdict pins [expr {[llength $misplaced] == 0 && $count == 655}] \
 # SCAN FLOPS
 # Only the flops of the two reset synchronizers (u_core_reset, u_csr_reset)
 # stay off the chains: four for the core reset and two for the csr reset.
+# Spare flops, placed after global placement, are judged by the spare check.
 set scan 0
 set plain {}
 set enable [[$block findBTerm scan_en] getNet]
@@ -177,7 +178,7 @@ foreach inst [$block getInsts] {
     if {[[$inst findITerm SE] getNet] ne $enable} {
       incr loose
     }
-  } elseif {[string match DFF* $master]} {
+  } elseif {[string match DFF* $master] && ![string match spare_g* [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }

@@ -96,12 +96,13 @@ eco-sim: $(ECO_BUILD)/6_final.v
 	$(MAKE) scan-sim reset-sim NETLIST=$(ECO_BUILD)/6_final.v GATE=$(ECO_BUILD)/gate SCAN_CHAINS=$(ECO_START_DIR)/scan_chains_cts.txt
 
 # CHECKS
-# No banned instance is left, and the macros are where the signed-off
-# database has them.
+# No banned instance is left, the macros are where the signed-off database
+# has them, and every spare is as placed.
 ECO_CHECK = KIT_ECO_DIR=$(KIT_ECO_DIR) CHECK_START=$(ECO_START) openroad -no_init -no_splash -threads 1 -exit scripts/check_eco.tcl
 
 check-eco: $(ECO_BUILD)/6_final.odb
 	CHECK_DATABASE=$< $(ECO_CHECK)
+	CHECK_DATABASE=$< SPARE_LIST=$(ECO_START_DIR)/spares.txt openroad -no_init -no_splash -threads 1 -exit scripts/check_spares.tcl
 
 # The check must fail on the final database with one scan flop turned back
 # to SLVT, and on it with one membership bank moved up a row, each on that

@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1:3]
+highlight = sys.argv[3] if len(sys.argv) > 3 else None
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 
 # LAYOUT
@@ -20,6 +21,7 @@ lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"
 lefdef.produce_placement_blockages = True
 lefdef.placement_blockage_layer = "BLOCKAGE"
+lefdef.instance_property_name = "name"
 layout = db.Layout()
 layout.read(definition, options)
 
@@ -39,6 +41,17 @@ for layer in layout.layer_indexes():
         pins.insert(top.shapes(layer))
 top.shapes(layout.layer(1003, 0, "PORTS")).insert(pins.sized(int(0.4 / layout.dbu)))
 
+# Instances whose names begin with the optional third argument (such as
+# spare_g), enlarged to be seen.
+marked = db.Region()
+if highlight:
+    for inst in top.each_inst():
+        name = inst.property("name")
+        if name and str(name).startswith(highlight):
+            marked.insert(inst.bbox())
+    print(f"layout_image: {marked.count()} instances marked")
+top.shapes(layout.layer(1004, 0, "MARKED")).insert(marked.sized(int(0.5 / layout.dbu)))
+
 # VIEW
 # Cell outlines over a faint power grid, with the channel blockages hatched
 # and the ports, widened to be seen, in red.
@@ -57,6 +70,7 @@ styles = [
     ("CELLS", "#606060", 1),
     ("MACROS", "#8fa8d8", 0),
     ("PORTS", "#d02020", 0),
+    ("MARKED", "#e01080", 0),
 ]
 for name, colour, pattern in styles:
     for layer in layout.layer_indexes():

@@ -72,8 +72,20 @@ puts "place: $buffered held inputs buffered by insert_buffer"
 set_max_fanout 24 [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# SPARE CELLS
+# The groups are legalized with the logic and then locked, so that no later
+# legalization moves them. Their list is the reference of the spare check.
+source flow/vlt/spares.tcl
 detailed_placement
 check_placement -verbose
+set spare_list [open $build/spares.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_g* [$inst getName]]} continue
+  $inst setPlacementStatus LOCKED
+  puts $spare_list "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+close $spare_list
 global_connect
 flow::check_supplies
 flow::write_stage $build/3_place.odb
