@@ -52,14 +52,21 @@ step floorplan-negative make test-check-floorplan NUM_THREADS="$threads"
 step supplies-negative make test-check-supplies NUM_THREADS="$threads"
 step ir-negative make test-ir-loads NUM_THREADS="$threads"
 
-# SCAN AND RESET SIMULATION
-# On the placed netlist, which holds the stitched chains.
+# SPARES, SCAN AND RESET SIMULATION
+# On the placed database and its netlist, which hold the spare groups and
+# the stitched chains.
 step place make place build/vlt/3_place.v NUM_THREADS="$threads"
+step spares make check-spares test-check-spares NUM_THREADS="$threads"
 step scan make scan-sim test-scan-sim NETLIST=build/vlt/3_place.v SCAN_CHAINS=build/vlt/scan_chains.txt
 step reset make reset-sim test-reset-sim NETLIST=build/vlt/3_place.v
 
 wait "$function_job"
 record function "$(cat build/ci/function.rc 2>/dev/null || echo 1)" $((SECONDS - function_start))
+
+# FAULTS
+# Each fault is planted in a copy of the project and its build folder, so it
+# runs once the flow and the function job have stopped writing build/.
+step faults signoff run signoff/vlt.toml --only faults --out build/signoff/ci-faults -j "$threads"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
