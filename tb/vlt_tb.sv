@@ -40,8 +40,8 @@ module vlt_tb;
 
   // DESIGN
 
-  logic        core_rst_n = 1'b0;
-  logic        csr_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        csr_rst_n = 1'b1;
 
   logic        in_valid = 1'b0;
   wire         in_ready;
@@ -276,6 +276,7 @@ module vlt_tb;
   typedef enum {CORE_UP, CORE_FALLING, CORE_DOWN} core_state_t;
   core_state_t core_state = CORE_DOWN;
   bit core_released = 1'b0;
+  bit core_known = 1'b0;                 // the core reset has acted since power-up
   int unsigned core_fall_cycle = 0;
   int unsigned core_rise_cycle = 0;
   int unsigned core_reset_edge = 0;      // first edge with the core flops in reset
@@ -425,6 +426,14 @@ module vlt_tb;
   endfunction
 
   function automatic void core_edge(int unsigned n, bit ready, bit valid);
+    // At power-up in_ready and out_valid hold no meaning until the core reset has acted
+    if (!core_known) begin
+      if (n < core_fall_cycle + core_entry_edge())
+        return;
+      core_known = 1'b1;
+      scoreboard_on = 1'b1;
+    end
+
     case (core_state)
       CORE_UP: begin
         if (!ready)
@@ -443,7 +452,7 @@ module vlt_tb;
         end
       end
       CORE_DOWN: begin
-        if (ready && n >= 5) begin
+        if (ready) begin
           if (!core_released || n < core_rise_cycle + core_entry_edge()) begin
             fail($sformatf("in_ready high on edge %0d in the core reset", n));
           end else begin
@@ -562,7 +571,7 @@ module vlt_tb;
   bit          csr_pin_low = 1'b1;
   int unsigned csr_fall_cycle = 0;
   int unsigned csr_rise_cycle = 0;
-  int unsigned csr_edges_since_fall = 2;
+  int unsigned csr_edges_since_fall = 0;
   int unsigned csr_edges_since_rise = 0;
   bit          master_in_reset = 1'b1;
 
@@ -747,10 +756,11 @@ module vlt_tb;
     must_be_low = 1'b0;
     if (!csr_rst_n && csr_edges_since_fall >= 2)
       must_be_low = 1'b1;
-    if (csr_rst_n && csr_edges_since_rise <= 1 && cycle >= 8)
+    if (csr_rst_n && csr_edges_since_rise <= 1)
       must_be_low = 1'b1;
-    // With scan_mode high the slave learns of the core reset no earlier than the core logic
-    if (core_state == CORE_DOWN && cycle >= 8 && next_edge >= core_reset_edge + (scan_mode ? 4 : 0))
+    // With scan_mode high the slave learns of the core reset with the core logic, and its
+    // ready flops show it on the next csr edge
+    if (core_state == CORE_DOWN && next_edge >= core_reset_edge + (scan_mode ? 2 : 0))
       must_be_low = 1'b1;
     if (next_edge >= busy_from && next_edge <= busy_until)
       must_be_low = 1'b1;
@@ -758,7 +768,7 @@ module vlt_tb;
     if (must_be_low && any_ready)
       fail($sformatf("AXI ready high for edge %0d (awready %0d wready %0d arready %0d), while it must be low",
                      next_edge, axi_awready, axi_wready, axi_arready));
-    if (((!csr_rst_n && csr_edges_since_fall >= 3) || (csr_rst_n && csr_edges_since_rise <= 2)) && cycle >= 8 &&
+    if (((!csr_rst_n && csr_edges_since_fall >= 3) || (csr_rst_n && csr_edges_since_rise <= 2)) &&
         (axi_bvalid || axi_rvalid))
       fail($sformatf("AXI response valid for edge %0d in the csr reset", next_edge));
     ready_edge[ready_pointer] = next_edge;
@@ -1266,7 +1276,7 @@ module vlt_tb;
     end
     core_released = 1'b0;
     core_late_reported = 1'b0;
-    if (core_state == CORE_UP)
+    if (core_state == CORE_UP || !core_known)
       core_state = CORE_FALLING;
   endtask
 
@@ -1293,6 +1303,14 @@ module vlt_tb;
     csr_edges_since_rise = 0;
   endtask
 
+  // STATUS.READY rises with in_ready and the ready flops take it on the next csr edge, so a transfer
+  // that waits for it is accepted on the csr edge after that
+  function automatic void first_access_after_ready(string what, int unsigned accepted);
+    if (accepted > core_ready_edge + 3)
+      fail($sformatf("%s was accepted on edge %0d, %0d edges after in_ready rose on edge %0d", what, accepted,
+                     accepted - core_ready_edge, core_ready_edge));
+  endfunction
+
   task automatic wait_core_up();
     int unsigned start;
     start = cycle;
@@ -1305,15 +1323,17 @@ module vlt_tb;
     end
   endtask
 
-  // Both resets from time zero, released between edges
+  // Both resets asserted ahead of the first edge and released between edges
   task automatic startup();
+    core_reset_assert();
+    csr_reset_assert();
     wait_cycles(10);
-    scoreboard_on = 1'b1;
     #(period_ns * 0.3);
     core_reset_release();
     csr_reset_release();
     wait_core_up();
     check_read(REG_STATUS);
+    first_access_after_ready("the first read after power-up", last_read_accept);
   endtask
 
   task automatic finish_run();
@@ -2104,6 +2124,7 @@ module vlt_tb;
     join
     if (last_read_accept < core_ready_edge)
       fail("the STATUS read was accepted before the core finished its initialization");
+    first_access_after_ready("the STATUS read waiting through the core reset", last_read_accept);
     if (!first_after_reset)
       fail("no descriptor was accepted on the first edge with in_ready high after the reset");
     $display("core reset: core_rst_n fell after edge %0d, flops in reset from edge %0d", core_fall_cycle,
@@ -2192,6 +2213,7 @@ module vlt_tb;
     core_reset_release();
     wait_core_up();
     axi_write(REG_DATA1, 32'h1357_9bdf);
+    first_access_after_ready("the first write after a short core reset", last_write_accept);
     check_read(REG_DATA1);
     read_entry(TABLE_PORT, 12'd9);
 
