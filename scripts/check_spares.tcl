@@ -65,7 +65,8 @@ verdict placement [expr {[dict size $listed] > 0 && [llength $changed] == 0}] \
 
 # TIES AND OPEN OUTPUTS
 # Every input of a group hangs on its own tie cell's net, which nothing else
-# loads, and every output but the tie cell's is open.
+# loads, but a flop's clock, which joins a clock leaf once the tree is
+# built. Every output but the tie cell's is open.
 set wrong {}
 set untouched {}
 dict for {name inst} $spares {
@@ -76,11 +77,15 @@ dict for {name inst} $spares {
   }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
     set net [$iterm getNet]
     set pin "$name/[$mterm getName]"
     if {[string match TIELO* $master]} {
       if {$net eq "NULL" || [$net getName] ne "${group}_low"} { lappend wrong "$pin not on ${group}_low" }
+    } elseif {[string match DFF* $master] && [$mterm getName] eq "CLK"} {
+      if {$net eq "NULL" || ([$net getName] ne "${group}_low" && ![string match clknet_*_leaf_* [$net getName]])} {
+        lappend wrong "$pin neither tied nor on a clock leaf"
+      }
     } elseif {[$mterm getIoType] eq "INPUT"} {
       if {$net eq "NULL" || [$net getName] ne "${group}_low"} { lappend wrong "$pin not tied" }
     } elseif {$net ne "NULL"} {

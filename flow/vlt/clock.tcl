@@ -238,6 +238,54 @@ while {$gap > $step / 2} {
 }
 puts [format "clock balance: %d delay buffers after %s, %.1f ps apart at ff" $delay_count $early $gap]
 
+# SPARE FLOPS
+# Sign-off fails a register that no clock reaches, so each spare flop joins
+# the core_clk leaf net whose driver is nearest, once the tree is built. The
+# tree builder never sees them, and their tied data inputs start no path.
+# Their own and their tie nets' dont_touch is lifted for the change.
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_*_leaf_* [$net getName]]} continue
+  set driver ""
+  set sink ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {$sink eq ""} {
+      set sink $iterm
+    }
+  }
+  if {$driver eq "" || $sink eq ""} continue
+  set clocks [get_property [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] clocks]
+  if {[lmap clock $clocks { get_name $clock }] ne "core_clk"} continue
+  lassign [flow::box_um [$driver getBBox]] x0 y0 x1 y1
+  lappend leaves [list $net [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_g*_dff_* [$inst getName]]} continue
+  lassign [flow::box_um [$inst getBBox]] x0 y0 x1 y1
+  set best 1e9
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - ($x0 + $x1) / 2) + abs($y - ($y0 + $y1) / 2)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
+  set tie [$clock_pin getNet]
+  $inst setDoNotTouch 0
+  $tie setDoNotTouch 0
+  $clock_pin disconnect
+  $clock_pin connect $nearest
+  $tie setDoNotTouch 1
+  $inst setDoNotTouch 1
+  incr spare_flops
+}
+puts "spare flops: $spare_flops on [llength $leaves] core_clk leaves"
+
 # REPAIR
 # The SDC is read once more, so that the port budgets count from the mean
 # arrival of the finished trees. Setup is repaired to 30 ps, which the late

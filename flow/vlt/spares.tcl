@@ -152,7 +152,7 @@ foreach point $points {
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
           [$inst findITerm [$mterm getName]] connect $low
         }
       }
