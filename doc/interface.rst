@@ -708,6 +708,6 @@ Scan
 
 ``scan_mode`` and ``scan_en`` are low in functional use. In shift mode both
 clocks run at 100 MHz and every flop except the six reset synchronizer flops
-is on a chain. The unused spare flops of the layout have no clock and are on
+is on a chain. The unused spare flops of the layout hold a constant and are on
 no chain. Chains 0 to 14 hold the ``core_clk`` flops in balanced lengths,
 and chain 15 holds the ``csr_clk`` flops.

@@ -603,8 +603,7 @@ cycle, and the repair of a long rerouted net. Each group therefore holds:
 A group holds 18 cells and 2.302 um2. Every cell is LVT, so that none is
 banned by the kit update (SLVT sequential cells and the 333 families) and
 the SLVT share is not touched. The flops are plain ``DFFHQNx1`` cells, the
-flavour that the design's own flops take, with their clock and data inputs
-tied low.
+flavour that the design's own flops take, with their data inputs tied low.
 
 Pitch and count
 ^^^^^^^^^^^^^^^
@@ -629,13 +628,20 @@ Keeping the spares
 
 - Each group's inputs hang on a net of its own, driven by its ``TIELOx1``,
   and its outputs are open.
+- The spare flops' clock pins are tied too until the tree is built. The
+  clock stage then hangs each of them on the ``core_clk`` leaf net whose
+  buffer is nearest, because sign-off fails a register that no clock
+  reaches (the early sign-off of attempt t14 found 114 of them). The tree
+  builder never balances them, their tied data inputs start no timing
+  path, and each leaf gains at most a few pin loads. A change that needs a
+  flop on another leaf moves its clock pin there in metal.
 - Every spare cell and every tie net is dont_touch, so that no repair
-  resizes, buffers or removes them. The tree builder accepts the dont_touch
-  flops, since their clock pins are tied and no clock reaches them.
+  resizes, buffers or removes them. The clock stage lifts it on a flop and
+  its tie net only while it moves the clock pin.
 - The spares are legalized with the logic and then locked. The legalization
   of the clock, repair and ECO stages locks every cell it may not move and
   places again only those, so the spares stay locked.
-- The spare flops are on no scan chain and in no clock tree.
+- The spare flops are on no scan chain.
 - ``make check-spares`` compares a database with the list that placement
   writes (build/vlt/spares.txt): each spare's cell, place, orientation and
   lock, its ties and open outputs, dont_touch, banned types, the area share
@@ -654,8 +660,8 @@ each spare used, the change:
 - disconnects the inputs it uses from the group's tie net and connects them
   to the new signals,
 - connects the output to a new net, and
-- for a flop, connects ``CLK`` to the nearest leaf of the clock tree that
-  clocks the neighbouring registers.
+- for a flop, moves ``CLK`` to the leaf of the clock tree that clocks the
+  registers of the stage it joins, where that is not its own leaf.
 
 The cells do not move, so the base layers and the cells' own M1 stay as they
 are. A rewired pin is reached by a new via on V1 and wiring on M2 and above,

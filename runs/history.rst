@@ -78,8 +78,8 @@ Its 31.0 / 24.6 ps of ``core_clk`` skew at the clock stage came out at
 and clock power (5.65 mW). The tree is kept as flow/vlt/clock_skew.tcl, and
 the default clock stage went back to release 1.0's tree. The likely cause
 of the ``vlt_eco`` gate-level failure (``AXI ready high for edge 4``) was
-later found, by reading and without a rerun, in the locked bench
-(signoff/pending, ``bench_fault:power_up_readies``).
+later found in the bench, and shown by gate-level starts that fail, before
+release 1.2 mended it (runs/release-1.2.rst, Bench fault).
 
 From commit 488ecb4 on, the project's clock report reads the extracted SPEF
 one corner a session and measures latency as sign-off does (the

@@ -116,10 +116,11 @@ Notes on the figures:
 - Review findings K1 to K7 of the skew-balanced tree stay open for its next
   attempt. K8 is answered by keeping latest-first stitching off by default
   (doc/design_review.rst, Review of the skew-balanced clock tree).
-- The locked bench judges the AXI readies before the csr synchronizer has
-  cleared the slave, the likely cause of run release-1.1-r1's `vlt_eco`
-  gate-level failure, not rerun (signoff/pending,
-  `bench_fault:power_up_readies`).
+- The bench judged the AXI readies one csr edge after time zero, before the
+  csr synchronizer had cleared the slave, and failed 12 of 1,000 random
+  gate-level starts on release 1.1's final netlist. It is mended at commit
+  ffbbc46; sign-off's own gate-level runs of the mended bench wait for
+  release 1.2's run (runs/release-1.2.rst, Bench fault).
 - Latest-leaf-first stitching (`SCAN_BY_LATENCY=1`) failed sign-off of
   `vlt` in run release-1.2-c1 with a hold miss of 2.9 ps at a macro write
   enable, two scan-input markers and 3.8% more wire. The causes were not
