@@ -244,7 +244,7 @@ $(BUILD)/spares.txt: $(BUILD)/3_place.odb
 check-spares: $(SPARE_DATABASE) $(SPARE_LIST)
 	CHECK_DATABASE=$< $(SPARE_CHECK)
 
-# The check must fail on a spare moved by ten sites, and on a register left
+# The check must fail on a spare moved by one site, and on a register left
 # with no group within 30 um.
 SPARE_CASES := spare_moved:placement spare_far:distance
 

@@ -648,7 +648,7 @@ Keeping the spares
   and the largest distance from a register. ``make signoff`` runs it on the
   final database of ``vlt`` and, against the same list, of ``vlt_eco``. CI
   runs it on the placed database, with two cases on which it must fail (a
-  spare moved by ten sites, and a register left with no group within
+  spare moved by one site, and a register left with no group within
   30 um).
 
 Taking a spare
