@@ -72,7 +72,7 @@ set untouched {}
 dict for {name inst} $spares {
   regexp {^(spare_g[0-9]+)_} $name -> group
   set master [[$inst getMaster] getName]
-  if {![$inst isDoNotTouch] && ![string match DFF* $master]} {
+  if {![$inst isDoNotTouch]} {
     lappend untouched $name
   }
   foreach iterm [$inst getITerms] {
