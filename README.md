@@ -211,10 +211,12 @@ It runs `signoff run signoff/vlt.toml --only lock,design,bench,coverage,mutants`
 flow through global placement with the grid analysis, `signoff run --early`
 on the placed database, the floorplan check with its three bad cases, the
 supply check and the grid analysis with a bad case each, then detailed
-placement with the scan chains and both gate-level simulations with their
-negative cases on the placed netlist. It ends with a line that counts the ten
-steps passed and failed. It takes about 20 to 30 minutes, and
-runs/index.rst lists its recorded results.
+placement with the spare cells and the scan chains, the spare check with its
+two bad cases, both gate-level simulations with their negative cases on the
+placed netlist, and last `signoff run --only faults`, in which a csr reset
+synchronizer one flop longer must fail the bench. It ends with a line that
+counts the twelve steps passed and failed. It takes about 20 to 30 minutes,
+and runs/index.rst lists its recorded results.
 
     make signoff
 
