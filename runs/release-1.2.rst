@@ -5,6 +5,46 @@ Release 1.2 is the base for metal-only changes: release 1.1's design with
 spare cells spread over the standard-cell area, and a bench that judges no
 output before reset has acted. The RTL is release 1.1's.
 
+Spare cells
+-----------
+
+The spare groups are placed at the detailed placement stage, after the
+scan chains are stitched and the placement's repair is done, and legalized
+with the logic (the specification, Spare cells). Attempt t14 took release
+1.1's globally placed database through detailed placement and the clock
+stage with them, and run release-1.2-s1 built them from an empty build
+folder at commit ad24e44:
+
+.. code-block:: text
+
+   spares: 57 groups, 46 on the lattice and 11 beside registers out of its reach
+   spares: 1026 cells, 114 of them flops
+   PASS area             131.3 um2 of 5786.1 um2 of standard cells, 2.27% (1 to 3%)
+   PASS distance         57 groups, 7758 registers, 0 further than 20 um, largest 15.17 um
+
+.. figure:: img/release-1.2-s1-spares.png
+   :width: 100%
+
+   The placed block of run release-1.2-s1 with its 57 spare groups marked.
+
+In run release-1.2-s1 the synthesized netlist, the floorplan and the
+globally placed database are byte for byte those of run release-1.1-r2
+(sha256 94bf8775a2859481, 9b83804d56a28367 and 48215c504259f39b), so the
+stages before the spares equal release 1.1's.
+
+Three faults were found on the way and mended before the run:
+
+- The spare flops' clock pins had been left open, since the tie loop took
+  only pins of signal type. Sign-off's structure check named the 114 pins as
+  undriven on attempt t14's clock database.
+- A spare flop with a tied clock is a register that no clock reaches, and
+  the early sign-off of attempt t14 failed its constrained check on all 114
+  (``registers are clocked in no mode``). The clock stage now hangs each on
+  the nearest ``core_clk`` leaf, after which the same check passed.
+- The first search for free rows for a group scanned every row for every
+  candidate point and had not ended after several minutes. Rows are indexed
+  by height now, and the whole insertion takes seconds.
+
 Bench fault
 -----------
 
