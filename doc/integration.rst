@@ -263,8 +263,9 @@ against the updated kit.
 Sign-off state
 --------------
 
-Release 1.0 is commit b26fcc6, tagged ``v1.0``. Both databases are signed
-off, and ``signoff/pending`` is empty:
+Releases 1.0 (commit b26fcc6) and 1.1 (commit 29320d4) are signed off at
+both levels, with the same databases. ``signoff/pending`` holds only the
+clock tree targets of release 1.1, which sign-off does not judge:
 
 .. list-table:: Sign-off of the two databases
    :header-rows: 1
@@ -273,11 +274,15 @@ off, and ``signoff/pending`` is empty:
      - Run
      - Verdict
    * - ``vlt``
-     - release-1.0
-     - ``SIGNOFF PASS vlt: 29 passed``; ``--release`` PASS at b26fcc6 (29 passed)
+     - release-1.1-r2
+     - ``SIGNOFF PASS vlt: 29 passed``; ``--release`` PASS at 29320d4 (29 passed)
    * - ``vlt_eco``
-     - release-eco (the ``--record`` run)
-     - ``SIGNOFF PASS vlt_eco: 29 passed``; ``--release`` PASS at b26fcc6 (30 passed)
+     - release-1.1-r2
+     - ``SIGNOFF PASS vlt_eco: 30 passed``; ``--release`` PASS at 29320d4 (30 passed)
+
+Release 1.2 adds spare cells to the same design for later metal-only
+changes, and is not yet signed off (runs/release-1.2.rst). Its spares are
+locked cells of the block's own rows and need nothing from the chip.
 
 The run records and the README give the figures. The views of ``vlt_eco``
 are timed with the updated kit, whose 10% more wire capacitance took the
