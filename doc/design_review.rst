@@ -371,8 +371,7 @@ Review of release 1.0
        alone.
      - run release-1.1-r1 (one commit, 2 h 18 min, route 48 min alone);
        run release-1.1-r2 (one commit, 29320d4, route 1 h 45 min alone on
-       a slower machine, ``vlt`` signed off; its ECO not finished when last
-       recorded)
+       a slower machine, 4 h 40 min in all, both levels signed off)
 
 Review of the skew-balanced clock tree
 --------------------------------------
