@@ -387,6 +387,17 @@ Drop
   ``out_vid`` has bad parity.
 - The port default entry has bad parity. Its fields are still used for the
   rest of the resolution.
+- The frame carries the VID 0xFFF, which IEEE 802.1Q reserves, in a tag as
+  received: the outer tag is present (``in_otag_valid`` high) and
+  ``in_otag_tci[11:0]`` is 0xFFF, or the frame is in the double format and
+  ``in_itag_tci[11:0]`` is 0xFFF.
+
+The reserved VID rule looks only at the received tags. It changes nothing
+but ``out_drop``: ``out_source``, ``out_vid``, ``out_pcp``, the output tags,
+the counters and the parity registers are as the other rules give them. A
+frame that a table resolves to VID 0xFFF, for example by a translation
+entry whose new VID is 0xFFF, is not dropped by this rule, since such an
+entry is an error of software.
 
 Membership
 ^^^^^^^^^^
