@@ -14,6 +14,8 @@ package vlt_model_pkg;
   localparam bit [1:0] OP_WRITE = 2'd1;
   localparam bit [1:0] OP_CLEAR = 2'd2;
 
+  localparam bit [11:0] RESERVED_VID = 12'hfff;
+
   localparam bit [1:0] RESP_OKAY = 2'd0;
   localparam bit [1:0] RESP_SLVERR = 2'd2;
 
@@ -95,6 +97,8 @@ package vlt_model_pkg;
     bit        error;               // some row had bad parity
     bit [2:0]  first_table;
     bit [11:0] first_index;
+    bit        reserved_vid;        // VID 0xFFF in a received tag
+    bit        other_drop;          // drop by the other rules
   } lookup_t;
 
   // ENTRY LAYOUTS
@@ -209,6 +213,12 @@ package vlt_model_pkg;
 
   function automatic bit frame_tagged(descriptor_t d);
     return d.otag_valid && (d.otag_tci[11:0] != 12'd0);
+  endfunction
+
+  // The received tags only: a table that resolves VID 0xFFF does not count
+  function automatic bit frame_reserved(descriptor_t d);
+    return (d.otag_valid && d.otag_tci[11:0] == RESERVED_VID) ||
+           (frame_format(d) == 2'd2 && d.itag_tci[11:0] == RESERVED_VID);
   endfunction
 
   // RANDOM NUMBERS
@@ -449,6 +459,10 @@ package vlt_model_pkg;
         l.out.drop = 1'b1;
       if (pd_bad)
         l.out.drop = 1'b1;
+      l.other_drop = l.out.drop;
+      l.reserved_vid = frame_reserved(d);
+      if (l.reserved_vid)
+        l.out.drop = 1'b1;
 
       // Tag rewrite
       l.out.otag_valid = d.otag_valid;
@@ -521,7 +535,7 @@ package vlt_model_pkg;
     endfunction
 
     // A descriptor in acceptance order: lookup, counter update, parity status
-    function result_t descriptor(descriptor_t d);
+    function lookup_t descriptor(descriptor_t d);
       lookup_t l;
       l = classify(d);
       if (l.hit) begin
@@ -540,7 +554,7 @@ package vlt_model_pkg;
           first_index = l.first_index;
         end
       end
-      return l.out;
+      return l;
     endfunction
 
     // COMMANDS

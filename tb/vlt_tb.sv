@@ -182,11 +182,17 @@ module vlt_tb;
   typedef struct {
     int unsigned accepted;
     result_t     expected;
+    bit          reserved_vid;
+    bit          other_drop;
+    string       label;
   } pending_t;
 
   pending_t pending[$];
   bit scoreboard_on = 1'b0;
   int unsigned outputs_seen = 0;
+  string case_label = "";                // named in the failures of the descriptors sent under it
+  int unsigned reserved_checked = 0;     // VID 0xFFF frames compared at the output
+  int unsigned reserved_alone = 0;       // of those, frames that no other rule drops
   int unsigned last_accept_edge = 0;
   int unsigned accepted_count = 0;
 
@@ -217,13 +223,15 @@ module vlt_tb;
     return r;
   endfunction
 
-  function automatic void field_fail(int unsigned accepted, string name, bit [127:0] expected, bit [127:0] actual);
-    fail($sformatf("descriptor accepted on edge %0d, field out_%s: expected %s, actual %s", accepted, name,
+  function automatic void field_fail(pending_t p, string name, bit [127:0] expected, bit [127:0] actual);
+    string what;
+    what = p.label == "" ? "" : $sformatf(" (%s)", p.label);
+    fail($sformatf("descriptor accepted on edge %0d%s, field out_%s: expected %s, actual %s", p.accepted, what, name,
                    hex(expected), hex(actual)));
   endfunction
 
 `define VLT_CHECK_FIELD(name) \
-    if (a.name != e.name) field_fail(p.accepted, `"name`", 128'(e.name), 128'(a.name));
+    if (a.name != e.name) field_fail(p, `"name`", 128'(e.name), 128'(a.name));
 
   function automatic void check_output(int unsigned m);
     pending_t p;
@@ -260,6 +268,11 @@ module vlt_tb;
       `VLT_CHECK_FIELD(drop)
       `VLT_CHECK_FIELD(parity_error)
       outputs_seen++;
+      if (p.reserved_vid) begin
+        reserved_checked++;
+        if (!p.other_drop)
+          reserved_alone++;
+      end
       if (rate_window) begin
         if (rate_count == 0)
           rate_first = m + 1;
@@ -313,6 +326,7 @@ module vlt_tb;
   bit          gap_inference = 1'b0;     // a gap after BUSY rose is the slot
   int unsigned gap_slots = 0;
   bit          first_after_reset = 1'b0;
+  string       first_after_reset_label = "";
 
   // csr side model
   bit [127:0]  stage = '0;
@@ -381,11 +395,13 @@ module vlt_tb;
   typedef struct {
     bit          valid;
     descriptor_t d;
+    string       label;
   } item_t;
 
   item_t stream[$];
   bit offer_pending = 1'b0;
   descriptor_t offer;
+  string offer_label = "";
 
   function automatic void drive_descriptor(bit valid, descriptor_t d);
     in_valid = valid;
@@ -406,15 +422,22 @@ module vlt_tb;
     return intent_active && !(cmd_active && cmd_slotted);
   endfunction
 
-  function automatic void accept(int unsigned n, descriptor_t d);
+  function automatic void accept(int unsigned n, descriptor_t d, string label);
     pending_t p;
+    lookup_t l;
     if (cmd_active && cmd_executes && !cmd_slotted && !cmd_lost && !cmd_continuous && n > cmd_accept_edge)
       if (!model.commutes(cmd_word, cmd_staging, d))
         fail($sformatf("bench: descriptor on edge %0d sent while the order with command 0x%08h is unknown", n,
                        cmd_word));
+    l = model.descriptor(d);
     p.accepted = n;
-    p.expected = model.descriptor(d);
+    p.expected = l.out;
+    p.reserved_vid = l.reserved_vid;
+    p.other_drop = l.other_drop;
+    p.label = label;
     pending.push_back(p);
+    if (n == core_ready_edge)
+      first_after_reset_label = label;
     last_accept_edge = n;
     accepted_count++;
     note_accept(n, d, p.expected);
@@ -490,12 +513,14 @@ module vlt_tb;
   endfunction
 
   // Descriptor for the edge target, or an idle cycle
-  function automatic bit next_item(int unsigned target, output descriptor_t d);
+  function automatic bit next_item(int unsigned target, output descriptor_t d, output string label);
     item_t item;
     d = '0;
+    label = "";
     if (stream.size() > 0) begin
       item = stream.pop_front();
       d = item.d;
+      label = item.label;
       return item.valid;
     end
     return generate_descriptor(target, d);
@@ -506,19 +531,22 @@ module vlt_tb;
     int unsigned n;
     bit ready;
     descriptor_t d;
+    string label;
     m = cycle;
     n = m + 1;
     check_output(m);
     ready = in_ready;
     if (!offer_pending) begin
-      offer_pending = next_item(ready ? n : n + 1, d);
-      if (offer_pending)
+      offer_pending = next_item(ready ? n : n + 1, d, label);
+      if (offer_pending) begin
         offer = d;
+        offer_label = label;
+      end
     end
     drive_descriptor(offer_pending, offer_pending ? offer : descriptor_t'(0));
     core_edge(n, ready, offer_pending);
     if (offer_pending && ready) begin
-      accept(n, offer);
+      accept(n, offer, offer_label);
       offer_pending = 1'b0;
     end
   endtask
@@ -561,6 +589,8 @@ module vlt_tb;
   int unsigned last_write_accept = 0;
   int unsigned last_read_accept = 0;
   int unsigned last_b_edge = 0;
+  bit          b_shown = 1'b0;           // axi_bvalid has been high for the response outstanding
+  int unsigned b_shown_edge = 0;
   int unsigned master_epoch = 0;
   int unsigned bready_stall = 0;         // percent of cycles with bready and rready low
   bit          axi_skew = 1'b0;          // offer AW and W in different cycles
@@ -593,6 +623,7 @@ module vlt_tb;
     w_taken = 1'b0;
     writes.delete();
     reads.delete();
+    b_shown = 1'b0;
     stage = '0;
     command_reg = '0;
     master_epoch++;
@@ -668,10 +699,11 @@ module vlt_tb;
         if (!cmd_active) begin
           fail("bench: COMMAND response with no command tracked");
         end else if (!cmd_executes) begin
+          // Timed to axi_bvalid, because cycles with axi_bready low are the master's
           expected = RESP_SLVERR;
-          if (edge_number > cmd_accept_edge + SLVERR_AT_ONCE)
+          if (b_shown_edge > cmd_accept_edge + SLVERR_AT_ONCE)
             fail($sformatf("SLVERR for command 0x%08h came %0d cycles after its handshake", cmd_word,
-                           edge_number - cmd_accept_edge));
+                           b_shown_edge - cmd_accept_edge));
         end else if (cmd_lost) begin
           expected = RESP_SLVERR;
         end else begin
@@ -824,8 +856,14 @@ module vlt_tb;
       reads.push_back(r);
       last_read_accept = next_edge;
     end
-    if (axi_bvalid && axi_bready)
+    if (axi_bvalid && !b_shown) begin
+      b_shown = 1'b1;
+      b_shown_edge = next_edge;
+    end
+    if (axi_bvalid && axi_bready) begin
       write_response(next_edge, axi_bresp);
+      b_shown = 1'b0;
+    end
     if (axi_rvalid && axi_rready)
       read_response(next_edge, axi_rdata, axi_rresp);
   endtask
@@ -869,6 +907,7 @@ module vlt_tb;
     item_t item;
     item.valid = 1'b1;
     item.d = d;
+    item.label = case_label;
     stream.push_back(item);
   endtask
 
@@ -876,6 +915,7 @@ module vlt_tb;
     item_t item;
     item.valid = 1'b0;
     item.d = '0;
+    item.label = "";
     repeat (n) stream.push_back(item);
   endtask
 
@@ -1006,6 +1046,7 @@ module vlt_tb;
   bit [47:0]   mac_keys[$];
   bit [15:0]   etype_values[$];
   bit [11:0]   vid_pool[$];
+  int unsigned reserved_percent = 8;     // random tags and keys drawn with VID 0xFFF
 
   function automatic bit [30:0] key_bits(key_t k);
     return xlate_key(k.format, k.inner_vid, k.outer_vid, k.port);
@@ -1091,6 +1132,10 @@ module vlt_tb;
     endcase
   endfunction
 
+  function automatic bit [11:0] random_vid();
+    return rng.chance(reserved_percent) ? RESERVED_VID : 12'(rng.below(4096));
+  endfunction
+
   function automatic descriptor_t random_descriptor();
     descriptor_t d;
     d.port = 5'(rng.below(32));
@@ -1098,9 +1143,13 @@ module vlt_tb;
     d.otag_valid = rng.chance(70);
     d.otag_tpid = random_tpid();
     d.otag_tci = 16'(rng.next());
+    if (rng.chance(reserved_percent))
+      d.otag_tci[11:0] = RESERVED_VID;
     d.itag_valid = d.otag_valid && rng.chance(40);
     d.itag_tpid = random_tpid();
     d.itag_tci = 16'(rng.next());
+    if (rng.chance(reserved_percent))
+      d.itag_tci[11:0] = RESERVED_VID;
     if (!d.otag_valid && rng.chance(50)) begin
       d.otag_tpid = '0;
       d.otag_tci = '0;
@@ -1141,6 +1190,13 @@ module vlt_tb;
     pick = rng.below(100);
     if (pick < 40 && xlate_keys.size() > 0) begin
       apply_key(d, xlate_keys[rng.below(xlate_keys.size())]);
+      // A few keys in a table carry VID 0xFFF, so the draw is topped up here with frames that just miss
+      if (rng.chance(reserved_percent / 2)) begin
+        if (d.itag_valid)
+          d.itag_tci[11:0] = RESERVED_VID;
+        else
+          d.otag_tci[11:0] = RESERVED_VID;
+      end
     end else if (pick < 55 && mac_keys.size() > 0) begin
       d.smac = mac_keys[rng.below(mac_keys.size())];
       make_untagged(d);
@@ -1253,6 +1309,10 @@ module vlt_tb;
   int unsigned source_count [8];
   int unsigned drop_count = 0;
   int unsigned error_count = 0;
+  int unsigned outer_tags = 0;
+  int unsigned outer_reserved = 0;
+  int unsigned inner_tags = 0;           // in the double format
+  int unsigned inner_reserved = 0;
 
   function automatic void note_accept(int unsigned n, descriptor_t d, result_t r);
     source_count[r.source]++;
@@ -1262,6 +1322,16 @@ module vlt_tb;
       drop_count++;
     if (r.parity_error)
       error_count++;
+    if (d.otag_valid) begin
+      outer_tags++;
+      if (d.otag_tci[11:0] == RESERVED_VID)
+        outer_reserved++;
+    end
+    if (frame_format(d) == 2'd2) begin
+      inner_tags++;
+      if (d.itag_tci[11:0] == RESERVED_VID)
+        inner_reserved++;
+    end
   endfunction
 
   // RESETS
@@ -1345,6 +1415,10 @@ module vlt_tb;
     $display("%s: %0d cycles, %0d descriptors, %0d commands", test_name, cycle, outputs_seen, cmd_count);
     $display("%s: sources %0d/%0d/%0d/%0d/%0d, %0d dropped, %0d with parity errors", test_name, source_count[0],
              source_count[1], source_count[2], source_count[3], source_count[4], drop_count, error_count);
+    $display("%s: VID 0xFFF in %0d of %0d outer tags and %0d of %0d inner tags", test_name, outer_reserved, outer_tags,
+             inner_reserved, inner_tags);
+    $display("%s: %0d reserved VID drops checked, %0d of them by that rule alone", test_name, reserved_checked,
+             reserved_alone);
     if (wait_max > 0)
       $display("%s: command slot %0d to %0d cycles after the COMMAND handshake with no free cycle", test_name,
                wait_min, wait_max);
@@ -1419,9 +1493,9 @@ module vlt_tb;
       key_t k;
       int unsigned f;
       f = rng.below(10);
-      k = make_key(5'(rng.below(31)), f < 2 ? 2'd0 : (f < 7 ? 2'd1 : 2'd2), 12'(rng.below(4096)), 12'(rng.below(4096)));
-      write_xlate(int'(rng.below(4)), k, 12'(1 + rng.below(4094)), 3'(rng.below(8)), rng.chance(50), 2'(rng.below(4)),
-                  2'(rng.below(4)));
+      k = make_key(5'(rng.below(31)), f < 2 ? 2'd0 : (f < 7 ? 2'd1 : 2'd2), random_vid(), random_vid());
+      write_xlate(int'(rng.below(4)), k, rng.chance(reserved_percent) ? RESERVED_VID : 12'(1 + rng.below(4094)),
+                  3'(rng.below(8)), rng.chance(50), 2'(rng.below(4)), 2'(rng.below(4)));
     end
     for (int i = 0; i < member_count && i < vid_pool.size(); i++)
       write_member(vid_pool[i], rng.chance(20) ? 32'(rng.next()) : ~32'(1 << rng.below(32)));
@@ -2420,6 +2494,284 @@ module vlt_tb;
       read_entry(TABLE_XLATE, 12'(i));
   endtask
 
+  // TEST: RESERVED VID
+
+  // Frame with the tags given, missing the EtherType and MAC entries of the test
+  function automatic descriptor_t tag_frame(bit [4:0] port, bit otag_valid, bit [15:0] otag_tci, bit itag_valid,
+                                            bit [15:0] itag_tci);
+    descriptor_t d;
+    d = random_descriptor();
+    d.port = port;
+    d.otag_valid = otag_valid;
+    d.otag_tci = otag_tci;
+    d.itag_valid = itag_valid;
+    d.itag_tci = itag_tci;
+    d.ethertype = 16'h0800;
+    d.smac = {8'h02, 40'(rng.next())};
+    return d;
+  endfunction
+
+  // VID 0xFFF in one received tag or both, on ports 0 and 31, which the directed cases leave without entries
+  function automatic descriptor_t reserved_frame();
+    descriptor_t d;
+    d = random_descriptor();
+    d.port = rng.chance(50) ? 5'd0 : 5'd31;
+    d.otag_valid = 1'b1;
+    d.itag_valid = rng.chance(60);
+    if (!d.itag_valid || rng.chance(50))
+      d.otag_tci[11:0] = RESERVED_VID;
+    else
+      d.itag_tci[11:0] = RESERVED_VID;
+    return d;
+  endfunction
+
+  // Counter word against the count worked out by the test, apart from the model
+  task automatic expect_counter(bit [9:0] entry, bit [27:0] packets, bit [34:0] bytes);
+    bit [63:0] expected;
+    expected = counter_word(packets, bytes);
+    read_counter(entry);
+    if (stage[62:0] != expected[62:0])
+      fail($sformatf("counter %0d after VID 0xFFF traffic: read 0x%016h, expected 0x%016h", entry, stage[63:0],
+                     expected));
+  endtask
+
+  // Directed frame with the drop flag that its case states, held against the model before it is sent
+  task automatic send_drop(descriptor_t d, bit drop);
+    lookup_t l;
+    l = model.classify(d);
+    if (l.out.drop != drop)
+      fail($sformatf("bench: the model gives out_drop %0d to a frame of case '%s', which states %0d", l.out.drop,
+                     case_label, drop));
+    send(d);
+  endtask
+
+  task automatic test_reserved();
+    key_t single_key;
+    key_t outer_key;
+    key_t inner_key;
+    key_t plain_key;
+    key_t double_key;
+    key_t untagged_key;
+    key_t priority_key;
+    bit [47:0] mac;
+    descriptor_t d;
+    bit [13:0] length [4];
+
+    // Ports: 1 admits all, 2 has PVID 0xFFF, 3 admits tagged frames only, 4 untagged and priority-tagged only,
+    // 5 filters and is a member of VID 0xFFF, 6 filters and is not, 12 has bad parity
+    write_port(1, 12'd100, 3'd1, 2'd0, 1'b0);
+    write_port(2, RESERVED_VID, 3'd2, 2'd0, 1'b0);
+    write_port(3, 12'd103, 3'd3, 2'd1, 1'b0);
+    write_port(4, 12'd104, 3'd4, 2'd2, 1'b0);
+    write_port(5, RESERVED_VID, 3'd5, 2'd0, 1'b1);
+    write_port(6, 12'd106, 3'd6, 2'd0, 1'b1);
+    write_port(12, 12'd112, 3'd4, 2'd0, 1'b0, 1'b1);
+    write_member(RESERVED_VID, 32'h0000_0020);
+    write_member(12'd106, 32'h0000_0040);
+
+    // EtherType and MAC entries that give VID 0xFFF
+    write_etype(0, 16'h88b5, 16'hffff, 32'hffff_ffff, RESERVED_VID, 3'd3);
+    mac = 48'h0200_0000_0fff;
+    write_mac(0, mac, RESERVED_VID);
+
+    // Keys with VID 0xFFF, and ordinary keys whose entries give VID 0xFFF; no two share a row of a way
+    single_key = make_key(5'd7, 2'd1, RESERVED_VID, 12'd0);
+    outer_key = make_key(5'd7, 2'd2, RESERVED_VID, 12'd200);
+    inner_key = make_key(5'd8, 2'd2, 12'd10, RESERVED_VID);
+    plain_key = make_key(5'd8, 2'd1, 12'd20, 12'd0);
+    double_key = make_key(5'd9, 2'd2, 12'd30, 12'd40);
+    untagged_key = make_key(5'd9, 2'd0, 12'd0, 12'd0);
+    priority_key = make_key(5'd10, 2'd1, 12'd0, 12'd0);
+    write_xlate(0, single_key, 12'd300, 3'd5, 1'b1, 2'd1, 2'd0);
+    write_xlate(1, outer_key, 12'd301, 3'd6, 1'b0, 2'd3, 2'd0);
+    write_xlate(2, inner_key, 12'd302, 3'd2, 1'b1, 2'd0, 2'd1);
+    write_xlate(3, plain_key, RESERVED_VID, 3'd1, 1'b1, 2'd1, 2'd0);
+    write_xlate(0, double_key, RESERVED_VID, 3'd0, 1'b0, 2'd1, 2'd1);
+    write_xlate(1, untagged_key, RESERVED_VID, 3'd7, 1'b1, 2'd3, 2'd0);
+    write_xlate(2, priority_key, RESERVED_VID, 3'd4, 1'b0, 2'd1, 2'd0);
+    clear_parity();
+
+    // Frames that the rule drops
+    case_label = "single format, outer VID 0xFFF";
+    send_drop(tag_frame(5'd1, 1'b1, 16'h0fff, 1'b0, 16'h0123), 1'b1);
+    send_drop(tag_frame(5'd3, 1'b1, 16'hffff, 1'b0, 16'h0fff), 1'b1);
+    send_drop(tag_frame(5'd5, 1'b1, 16'h3fff, 1'b0, 16'h0000), 1'b1);
+    send_drop(tag_frame(5'd0, 1'b1, 16'hefff, 1'b0, 16'hffff), 1'b1);
+    drain();
+
+    case_label = "double format, outer VID 0xFFF";
+    send_drop(tag_frame(5'd1, 1'b1, 16'h2fff, 1'b1, 16'h0123), 1'b1);
+    send_drop(tag_frame(5'd3, 1'b1, 16'hffff, 1'b1, 16'h0001), 1'b1);
+    drain();
+
+    case_label = "double format, inner VID 0xFFF";
+    send_drop(tag_frame(5'd1, 1'b1, 16'h0064, 1'b1, 16'h0fff), 1'b1);
+    send_drop(tag_frame(5'd0, 1'b1, 16'h8ffe, 1'b1, 16'hbfff), 1'b1);
+    drain();
+
+    case_label = "double format, both VIDs 0xFFF";
+    send_drop(tag_frame(5'd1, 1'b1, 16'h0fff, 1'b1, 16'hffff), 1'b1);
+    drain();
+
+    case_label = "double format, outer VID 0 and inner VID 0xFFF";
+    send_drop(tag_frame(5'd4, 1'b1, 16'he000, 1'b1, 16'h0fff), 1'b1);
+    send_drop(tag_frame(5'd2, 1'b1, 16'h0000, 1'b1, 16'h4fff), 1'b1);
+    drain();
+
+    // Frames that the rule leaves alone
+    case_label = "inner VID 0xFFF outside the double format";
+    send_drop(tag_frame(5'd1, 1'b1, 16'h0064, 1'b0, 16'h0fff), 1'b0);
+    send_drop(tag_frame(5'd1, 1'b0, 16'h0000, 1'b1, 16'hffff), 1'b0);
+    send_drop(tag_frame(5'd0, 1'b0, 16'hffff, 1'b1, 16'h0fff), 1'b0);
+    send_drop(tag_frame(5'd2, 1'b0, 16'h0fff, 1'b1, 16'h0fff), 1'b0);
+    drain();
+
+    case_label = "priority-tagged, inner tci 0xFFF";
+    send_drop(tag_frame(5'd1, 1'b1, 16'he000, 1'b0, 16'hffff), 1'b0);
+    send_drop(tag_frame(5'd4, 1'b1, 16'h0000, 1'b0, 16'h0fff), 1'b0);
+    send_drop(tag_frame(5'd2, 1'b1, 16'h1000, 1'b0, 16'h0fff), 1'b0);
+    drain();
+
+    case_label = "untagged, tci fields 0xFFF";
+    send_drop(tag_frame(5'd1, 1'b0, 16'hffff, 1'b0, 16'hffff), 1'b0);
+    send_drop(tag_frame(5'd4, 1'b0, 16'h0fff, 1'b0, 16'h0fff), 1'b0);
+    send_drop(tag_frame(5'd2, 1'b0, 16'h0fff, 1'b0, 16'hffff), 1'b0);
+    send_drop(tag_frame(5'd5, 1'b0, 16'hffff, 1'b0, 16'h0fff), 1'b0);
+    drain();
+
+    case_label = "VIDs one bit from 0xFFF";
+    for (int b = 0; b < 12; b++) begin
+      bit [11:0] near;
+      near = RESERVED_VID ^ 12'(1 << b);
+      send_drop(tag_frame(5'd1, 1'b1, {4'hf, near}, 1'b0, 16'h0fff), 1'b0);
+      send_drop(tag_frame(5'd1, 1'b1, {4'h0, near}, 1'b1, {4'h5, near}), 1'b0);
+      send_drop(tag_frame(5'd1, 1'b1, 16'h0064, 1'b1, {4'hf, near}), 1'b0);
+    end
+    drain();
+
+    case_label = "EtherType and MAC entries with VID 0xFFF";
+    d = tag_frame(5'd1, 1'b0, 16'h0fff, 1'b0, 16'h0fff);
+    d.ethertype = 16'h88b5;
+    send_drop(d, 1'b0);
+    d = tag_frame(5'd1, 1'b1, 16'h0000, 1'b0, 16'h0fff);
+    d.smac = mac;
+    send_drop(d, 1'b0);
+    drain();
+
+    // Translation hits on keys with VID 0xFFF count and drop
+    for (int i = 0; i < 3; i++)
+      length[i] = 14'(64 + rng.below(9000));
+    case_label = "translation hit, single key with outer VID 0xFFF";
+    d = frame_of(single_key);
+    d.len = length[0];
+    send_drop(d, 1'b1);
+    drain();
+    case_label = "translation hit, double key with outer VID 0xFFF";
+    d = frame_of(outer_key);
+    d.len = length[1];
+    send_drop(d, 1'b1);
+    drain();
+    case_label = "translation hit, double key with inner VID 0xFFF";
+    d = frame_of(inner_key);
+    d.len = length[2];
+    send_drop(d, 1'b1);
+    drain();
+    expect_counter(key_index(0, single_key), 28'd1, 35'(length[0]));
+    expect_counter(key_index(1, outer_key), 28'd1, 35'(length[1]));
+    expect_counter(key_index(2, inner_key), 28'd1, 35'(length[2]));
+
+    // Entries that give VID 0xFFF on ordinary keys count and do not drop
+    for (int i = 0; i < 4; i++)
+      length[i] = 14'(64 + rng.below(9000));
+    case_label = "translation to VID 0xFFF on an ordinary key";
+    d = frame_of(plain_key);
+    d.len = length[0];
+    send_drop(d, 1'b0);
+    d = frame_of(double_key);
+    d.len = length[1];
+    send_drop(d, 1'b0);
+    d = frame_of(untagged_key);
+    d.otag_tci = 16'hffff;
+    d.itag_tci = 16'h0fff;
+    d.len = length[2];
+    send_drop(d, 1'b0);
+    d = frame_of(priority_key);
+    d.itag_tci = 16'hffff;
+    d.len = length[3];
+    send_drop(d, 1'b0);
+    drain();
+    expect_counter(key_index(3, plain_key), 28'd1, 35'(length[0]));
+    expect_counter(key_index(0, double_key), 28'd1, 35'(length[1]));
+    expect_counter(key_index(1, untagged_key), 28'd1, 35'(length[2]));
+    expect_counter(key_index(2, priority_key), 28'd1, 35'(length[3]));
+    check_parity();
+
+    // Dropped by the other rules as well; the bad port default is counted as a parity error once
+    case_label = "VID 0xFFF where other rules drop";
+    send_drop(tag_frame(5'd4, 1'b1, 16'h0fff, 1'b0, 16'h0000), 1'b1);
+    send_drop(tag_frame(5'd6, 1'b1, 16'h0fff, 1'b0, 16'h0000), 1'b1);
+    send_drop(tag_frame(5'd12, 1'b1, 16'h0064, 1'b1, 16'h0fff), 1'b1);
+    drain();
+    check_parity();
+    clear_parity();
+
+    // Back to back with ordinary frames, so a flag taken from a neighbour shows
+    case_label = "VID 0xFFF and ordinary frames alternating";
+    for (int i = 0; i < 12; i++)
+      if (i % 2 == 0)
+        send_drop(reserved_frame(), 1'b1);
+      else
+        send_drop(miss_frame(), 1'b0);
+    drain();
+
+    // Core reset with VID 0xFFF frames in flight, then the first frame after it of each kind
+    for (int round = 0; round < 2; round++) begin
+      case_label = "VID 0xFFF frames in flight at the core reset";
+      for (int i = 0; i < 8; i++)
+        send_drop(reserved_frame(), 1'b1);
+      wait_stream_empty();
+      #(period_ns * 0.45);
+      first_after_reset = 1'b0;
+      core_reset_assert();
+      while (core_state != CORE_DOWN)
+        @(step_done);
+      case_label = round == 0 ? "first frame after the core reset, VID 0xFFF" :
+                                "first frame after the core reset, ordinary";
+      if (round == 0)
+        send_drop(reserved_frame(), 1'b1);
+      else
+        send_drop(miss_frame(), 1'b0);
+      case_label = "frames behind the first after the core reset";
+      for (int i = 0; i < 4; i++)
+        if (i % 2 == 1)
+          send_drop(reserved_frame(), 1'b1);
+        else
+          send_drop(miss_frame(), 1'b0);
+      wait_cycles(4);
+      core_reset_release();
+      wait_core_up();
+      drain();
+      if (!first_after_reset)
+        fail("no descriptor was accepted on the first edge with in_ready high after the reset");
+      else if (first_after_reset_label != (round == 0 ? "first frame after the core reset, VID 0xFFF" :
+                                                        "first frame after the core reset, ordinary"))
+        fail($sformatf("bench: the first descriptor after the core reset was sent as '%s'", first_after_reset_label));
+    end
+    case_label = "";
+    check_parity();
+
+    // Random traffic and commands with VID 0xFFF in a fifth of the tags
+    reserved_percent = 20;
+    configure_tables(40, 16, 32, 25);
+    idle_percent = 10;
+    gen_mode = GEN_RANDOM;
+    random_software(40, 20, 1'b1);
+    gen_mode = GEN_FILL;
+    wait_cycles(2000);
+    drain();
+    check_parity();
+  endtask
+
   // TEST: RANDOM
 
   function automatic bit [31:0] random_command(bit allow_invert, bit allow_bad);
@@ -2471,7 +2823,7 @@ module vlt_tb;
       TABLE_XLATE: begin
         if (xlate_keys.size() > 0 && rng.chance(70)) begin
           k = xlate_keys[rng.below(xlate_keys.size())];
-          value = 128'(xlate_entry(rng.chance(85), k.format, k.port, k.outer_vid, k.inner_vid, 12'(rng.next()),
+          value = 128'(xlate_entry(rng.chance(85), k.format, k.port, k.outer_vid, k.inner_vid, random_vid(),
                                    3'(rng.next()), rng.chance(50), 2'(rng.next()), 2'(rng.next())));
           value[62:52] = rng.chance(20) ? 11'(rng.next()) : 11'd0;
         end
@@ -2796,6 +3148,7 @@ module vlt_tb;
       "fullrate": test_fullrate();
       "workload": test_workload();
       "registers": test_registers();
+      "reserved": test_reserved();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
