@@ -53,8 +53,11 @@ module vlt_resolve
   logic frame_tagged;
   logic [2:0] tag_pcp;
   logic frame_accepted;
+  logic reserved_vid;                    // VID 0xFFF in a received tag
 
   assign frame_tagged = s4_desc.otag_valid & (s4_desc.otag_tci[11:0] != 12'd0);
+  assign reserved_vid = s4_desc.otag_valid & ((s4_desc.otag_tci[11:0] == 12'hfff) |
+                        (s4_desc.itag_valid & (s4_desc.itag_tci[11:0] == 12'hfff)));
   assign tag_pcp = s4_desc.otag_valid ? s4_desc.otag_tci[15:13] : port_entry.pcp;
 
   always_comb begin
@@ -96,7 +99,7 @@ module vlt_resolve
     result.xlate_hit = xlate_hit;
     result.outer_op = xlate_outer_op;
     result.inner_op = xlate_inner_op;
-    result.drop = ~frame_accepted | port_error;
+    result.drop = ~frame_accepted | port_error | reserved_vid;
     result.filter = port_entry.filter;
 
     // First failing table in reporting order
