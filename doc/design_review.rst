@@ -442,3 +442,114 @@ release 1.0's tree, which the review of the plan covers.
      - minor
      - Latest-first stitching is off by default.
      - hold census, scan link class
+
+Review of the reserved VID change
+---------------------------------
+
+A reading of the new Drop rule (the interface note), the Spare cells
+section and the plan of the metal-only ECO (the specification) against the
+requirements alone, with delays from the kit's LVT Liberty at SS and FF and
+the platform's wire RC. The reviewer checked the patch function against the
+rule on 10,560 vectors in every tag format, with no mismatch, and found the
+reset behaviour, setup on the new path and the spare arithmetic sound. The
+findings are open until release 1.3's run answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The groups hold no OR2, so the old drop flag passes two more
+       inverting stages and up to 40 um of new wire, 60 to 115 ps at SS, on
+       a path that the plan does not time.
+     - serious
+     - Open. The final gate is to take the spare nearest the stage 5
+       register, and the SS slack at its D pin is to be read before and
+       after the patch.
+     - not yet run (the ECO's timing reports)
+   * - R2
+     - ``make meco`` rebuilds release 1.2 with the installed tools, and the
+       frozen check compares with that rebuild, so a base that moved one
+       cell would still pass while the new metal no longer fits the base
+       layers of the taped-out release.
+     - serious
+     - Open. A committed digest of release 1.2's cells, places and fill is
+       to be compared with the rebuilt base before the patch.
+     - not yet run
+   * - R3
+     - The mapping ignores how many cells of each type a group holds. A
+       mapping with seven NOR3 needs seven groups, and from a lattice hole
+       the fifth group is 45 um away, past the 40 um limit.
+     - minor
+     - The assignment takes each spare once and stops past 40 um. On a
+       placed database of attempt t14 the 19 gates (5 NOR3) found spares.
+     - patch assignment on attempt t14; not yet run on release 1.2
+   * - R4
+     - Reach is Manhattan, but a spare across a 256x128 macro is reached on
+       M2 to M4 only around it (115 to 125 um, 21 to 25 fF, over the
+       AOI21x1 limit of 23 fF).
+     - minor
+     - Open. The changed nets' routed lengths are to be reported.
+     - not yet run (sign-off's electrical check)
+   * - R5
+     - Each of the 26 stage 4 QN nets gains up to 8 fF, which costs every
+       existing path from those registers about 40 ps at SS.
+     - minor
+     - Open. The worst SS slack through those nets is to be read before and
+       after.
+     - not yet run (sign-off's slack)
+   * - R6
+     - The claim that only V1 to M4 change is not proved. The frozen check
+       names no layers, and rerouted nets lose their old segments on M5 and
+       above.
+     - serious
+     - Open. The masks changed are to be measured by comparing the two GDS
+       layer by layer (scripts/meco_layers.py), and the frozen check is to
+       name the layers that stay.
+     - not yet run
+   * - R7
+     - Spares and tie nets are dont_touch, which stops any rewiring.
+     - minor
+     - The patch lifts dont_touch on each used spare and its tie net for the
+       edit and sets it again.
+     - patch assignment on attempt t14
+   * - R8
+     - The accepted frame types already read the outer tag, so only 13 of
+       the 26 bits are new to the drop bit's cone.
+     - minor
+     - The cone comparison lists the added registers and requires only that
+       the drop bit alone changes. It found 13 added bits.
+     - scripts/meco_cones.py on the synthesis of the new RTL
+   * - R9
+     - The new term reads unreset descriptor registers, so the stage 5 drop
+       bit can be unknown while idle after reset, where it was a known 0.
+     - minor
+     - Open. ``out_drop`` is reset and loads only with ``out_valid``, so the
+       output stays known.
+     - not yet run (reset simulation of the ECO's netlist)
+   * - R10
+     - A filler round like the kit-update ECO's would change the fill, which
+       the frozen check counts as a base layer.
+     - minor
+     - The ECO neither removes nor places fill.
+     - not yet run (sign-off's frozen base_layers)
+   * - R11
+     - The spare check's negative cases (30 um, a move of ten sites) would
+       pass a check coded at 25 um or with a tolerance of nine sites.
+     - minor
+     - The moved-spare case moves one site. The distance case still
+       leaves a register about 30 um from any group, so a check coded
+       anywhere from 20 to 30 um would fail it. This stays open.
+     - ``make test-check-spares`` (CI)
+   * - R12
+     - Hold at FF from the shallowest input could not be decided: it misses
+       when the stage 5 clock comes more than about 60 ps after the stage 4
+       clock.
+     - minor
+     - Open. Spare inverter pairs and buffers can add delay in metal.
+     - not yet run (sign-off's hold at FF)

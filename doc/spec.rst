@@ -737,3 +737,80 @@ macro keeps its master, place and orientation. Our own check (``make
 check-eco``) tests both. Sign-off's goal in the ECO's configuration bounds the
 same figure at 8 inclusive, so a result of exactly 8% would pass there and
 miss this rule.
+
+Metal-only ECO
+--------------
+
+Release 1.3 adds the reserved VID rule (the interface note, Drop) to the
+block as a metal-only change, level ``vlt_meco``. Its start is the final
+database of release 1.2's kit-update ECO, and it is judged with the updated
+kit, as ``vlt_eco`` is. The base layers stay as they are: no cell is added,
+removed, moved or resized, spares included, and only wires, vias and the
+pins that the change rewires differ.
+
+The change
+^^^^^^^^^^
+
+The resolver computes the drop flag from the stage 4 descriptor, and stage 5
+registers it with the rest of the result (``s5_result``) with no reset. The
+rule adds one term to that flag::
+
+   reserved = otag_valid & ((otag_tci[11:0] == 0xFFF) | (itag_valid & (itag_tci[11:0] == 0xFFF)))
+
+so the patch is ``new_drop = old_drop | reserved`` at the D pin of the drop
+bit's stage 5 register, from 26 bits of the stage 4 descriptor registers.
+The scan flops have only a QN output, so the patch reads the inverted bits.
+Stages 6 and 7 and the egress carry the flag to ``out_drop`` as before.
+
+Deriving the patch
+^^^^^^^^^^^^^^^^^^
+
+- The new RTL is synthesized as the frozen flow does. A script compares its
+  netlist with release 1.2's: for every register it takes the set of
+  registers and ports in its input cone, and lists the registers whose set
+  differs. Register names match between the two netlists, gate names do
+  not. The change must show as the drop bit of ``s5_result`` alone, with the
+  26 descriptor bits added to its cone, or the script stops.
+- The patch function is written from the RTL change, as a small module, and
+  mapped by Yosys onto the spare cell types alone.
+- Each mapped gate takes the nearest free spare of its type, nearest to the
+  pins it connects, in the order of the gates from the register inputs
+  forward. The script stops when no spare of a type is left within 40 um.
+- The rewiring disconnects each used spare input from its tie net, connects
+  it to its patch net, gives each used output a new net, and moves the
+  register's D pin from the old drop net to the patch output. The old drop
+  net becomes an input of the patch.
+
+Routing
+^^^^^^^
+
+Only the nets that the patch changes lose their wires and are routed again:
+the new nets, the old drop net and the tie nets that lose pins. Every other
+net is held as special wiring, shape for shape, while the router runs
+(flow/lib/changed_route.tcl, as in the kit-update ECO), and the held rounds
+of the kit-update ECO clear what the router leaves where new wires meet held
+ones. The changed nets may use M2 to M4, so the masks that the change can
+touch are V1, M2, V2, M3, V3 and M4. M1 and M5 to M9 and their vias keep
+every shape.
+
+Timing
+^^^^^^
+
+The new path runs from the stage 4 descriptor registers through about six
+spare gates to the stage 5 register, a full cycle with no other logic.
+Setup and hold are timed in both modes at SS, TT and FF on parasitics
+extracted with the updated rules. A miss would be repaired with spare
+buffers and wiring alone, never by a new or resized cell.
+
+Sign-off
+^^^^^^^^
+
+``make meco`` builds release 1.2 from its commit in a folder of its own
+(build/base), with that commit's own Makefile, through its kit-update ECO,
+then makes the patch and routes it under build/vlt_meco, and signs off
+signoff/vlt_meco.toml. That configuration includes the same locked limits,
+names the new RTL's synthesis as ``files.synth`` for the equivalence check,
+and freezes ``base_layers``, ``outline``, ``ports``, ``pins`` and
+``pin_order`` against the start database. Sign-off's equivalence and RTL
+checks, the gate-level runs of the new bench and timing in both modes at SS,
+TT and FF prove the change.

@@ -63,6 +63,21 @@ foreach name [dict keys $spares] {
 verdict placement [expr {[dict size $listed] > 0 && [llength $changed] == 0}] \
   "[dict size $spares] spares, [dict size $listed] listed, [llength $changed] changed: [lrange $changed 0 2]"
 
+# SPARES IN USE
+# A metal-only change names the spares it took in its report, one a line
+# with the spare first. Those keep their place but not their ties.
+set in_use {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  flow::require $::env(SPARE_USED)
+  set file [open $::env(SPARE_USED)]
+  foreach line [split [read $file] "\n"] {
+    set first [lindex $line 0]
+    if {[dict exists $spares $first]} { dict set in_use $first 1 }
+  }
+  close $file
+  puts "check_spares: [dict size $in_use] spares in use"
+}
+
 # TIES AND OPEN OUTPUTS
 # Every input of a group hangs on its own tie cell's net, which nothing else
 # loads, but a flop's clock, which joins a clock leaf once the tree is
@@ -72,9 +87,10 @@ set untouched {}
 dict for {name inst} $spares {
   regexp {^(spare_g[0-9]+)_} $name -> group
   set master [[$inst getMaster] getName]
-  if {![$inst isDoNotTouch] && ![string match DFF* $master]} {
+  if {![$inst isDoNotTouch]} {
     lappend untouched $name
   }
+  if {[dict exists $in_use $name]} continue
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue

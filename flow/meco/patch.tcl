@@ -1,0 +1,190 @@
+source flow/lib/flow.tcl
+source flow/lib/route.tcl
+source flow/lib/changed_route.tcl
+flow::threads
+set start [flow::env MECO_START]
+set patch [flow::env MECO_PATCH]
+set output [flow::env MECO_OUTPUT]
+set report [flow::env MECO_REPORT]
+flow::require $start $patch
+read_db $start
+source flow/meco/setup.tcl
+set block [ord::get_db_block]
+global_route -start_incremental
+
+# PATCH NETLIST
+# The reserved VID term as Yosys mapped it onto the spare cell types: one
+# instance a statement, with its master and pins.
+set channel [open $patch]
+set text [read $channel]
+close $channel
+set gates {}
+foreach {all master name pins} [regexp -all -inline {(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+  set connections {}
+  foreach {all pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $pins] {
+    dict set connections $pin [string trim $net]
+  }
+  lappend gates [list $name $master $connections]
+}
+if {[llength $gates] == 0} {
+  utl::error FLW 120 "no gate in $patch"
+}
+
+# PORTS OF THE PATCH
+# The stage 4 descriptor bits, by their place in desc_t: otag_valid at 220,
+# otag_tci at 203 to 188, itag_valid at 187 and itag_tci at 170 to 155. The
+# scan flops have only QN, so the patch reads the inverted bits.
+# Register names keep the netlist's escaped brackets.
+set register [$block findInst {s5_result\[17\]_reg}]
+if {$register eq "NULL"} {
+  utl::error FLW 121 "the drop bit's stage 5 register s5_result\[17\]_reg is missing"
+}
+proc inverted {bit} {
+  set inst [[ord::get_db_block] findInst [format {s4_desc\[%d\]_reg} $bit]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 122 "stage 4 descriptor register s4_desc\[$bit\]_reg is missing"
+  }
+  return [[$inst findITerm QN] getNet]
+}
+set bound [dict create]
+dict set bound old_drop [[$register findITerm D] getNet]
+dict set bound otag_valid_n [inverted 220]
+dict set bound itag_valid_n [inverted 187]
+for {set bit 0} {$bit < 12} {incr bit} {
+  dict set bound "otag_vid_n\[$bit\]" [inverted [expr {188 + $bit}]]
+  dict set bound "itag_vid_n\[$bit\]" [inverted [expr {155 + $bit}]]
+}
+dict set bound new_drop [odb::dbNet_create $block meco_new_drop]
+foreach gate $gates {
+  foreach net [dict values [lindex $gate 2]] {
+    if {![dict exists $bound $net]} {
+      dict set bound $net [odb::dbNet_create $block "meco[string trim $net _]"]
+    }
+  }
+}
+
+# SPARES BY TYPE
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_tie [$inst getName]] || ![string match spare_g* [$inst getName]]} continue
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} { set used 1 }
+  }
+  if {!$used} {
+    dict lappend free [[$inst getMaster] getName] $inst
+  }
+}
+
+proc centre {inst} {
+  lassign [flow::box_um [$inst getBBox]] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# The place of a patch net: its driver's, once that has one.
+proc net_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  return {}
+}
+
+# ASSIGNMENT
+# The gates come from Yosys in an order where each input is a patch port or
+# an earlier gate's output. Each takes the free spare of its type nearest
+# to the mean place of its inputs' drivers, the last one also to the stage 5
+# register.
+set reach 40.0
+set used {}
+set changed [dict create]
+set lines {}
+foreach gate $gates {
+  lassign $gate name master connections
+  set points {}
+  dict for {pin net} $connections {
+    set place [net_place [dict get $bound $net]]
+    if {$place ne "" && ![string match Y $pin]} { lappend points $place }
+    if {$net eq "new_drop"} { lappend points [centre $register] }
+  }
+  if {[llength $points] == 0} {
+    utl::error FLW 123 "patch gate $name has no placed input"
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  set best 1e9
+  set choice ""
+  foreach inst [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
+    lassign [centre $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set choice $inst
+    }
+  }
+  if {$choice eq "" || $best > $reach} {
+    utl::error FLW 124 [format "no free spare %s within %.0f um of (%.1f, %.1f) for patch gate %s" $master $reach $x $y $name]
+  }
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $choice]
+
+  # Rewire the spare: its used inputs leave the tie net for the patch nets.
+  set tie ""
+  foreach iterm [$choice getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match spare_g*_low [$net getName]]} { set tie $net }
+  }
+  $choice setDoNotTouch 0
+  $tie setDoNotTouch 0
+  dict for {pin net} $connections {
+    set iterm [$choice findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect [dict get $bound $net]
+    dict set changed [[dict get $bound $net] getName] 1
+  }
+  $tie setDoNotTouch 1
+  $choice setDoNotTouch 1
+  dict set changed [$tie getName] 1
+  lassign [centre $choice] sx sy
+  lappend lines [format "%-24s %-22s %-8s %7.2f %7.2f %6.2f" [$choice getName] $master $name $sx $sy $best]
+  lappend used $choice
+}
+
+# The stage 5 register takes the patch output, and the old drop net feeds
+# the patch.
+set data [$register findITerm D]
+$data disconnect
+$data connect [dict get $bound new_drop]
+dict set changed meco_new_drop 1
+
+set channel [open $report w]
+puts $channel "spare                    cell                   gate         x_um    y_um  from_um"
+puts $channel [join $lines "\n"]
+close $channel
+puts [format "meco patch: %d gates on %d spares, %d nets changed" [llength $gates] [llength $used] [dict size $changed]]
+foreach line $lines { puts $line }
+
+# ROUTE OF THE CHANGED NETS
+# The changed nets lose their wires and are routed again on M2 to M4 alone
+# (flow/meco/setup.tcl), with every other net held shape for shape
+# (flow/lib/changed_route.tcl).
+set unrouted 0
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "meco patch: $unrouted wires taken off"
+global_route -end_incremental
+set stage [file rootname [file tail $output]]
+set reports [file join [flow::env BUILD] reports]
+file mkdir $reports
+set violations [flow::route_changed_nets $reports/${stage}_drc.rpt [file rootname $output].routed -top_routing_layer M4]
+puts "meco patch: router violations $violations"
+if {$violations > 0} {
+  utl::warn FLW 125 "the route of the changed nets ends with $violations violations, see $reports/${stage}_drc.rpt; the next rounds take them"
+}
+flow::write_stage $output
