@@ -29,6 +29,16 @@ $(MECO_BASE)/Makefile:
 meco-base: $(MECO_BASE)/Makefile
 	$(MAKE) -C $(MECO_BASE) eco NUM_THREADS=$(NUM_THREADS) ROUTE_THREADS=$(ROUTE_THREADS)
 
+# The rebuilt base must equal release 1.2 as signed off: every instance
+# with its cell, place, orientation and status, fill included, against the
+# digest of release 1.2's run in eco/base_cells.sha256.
+$(MECO_BUILD)/base_cells.txt: $(MECO_START) scripts/base_cells.tcl eco/base_cells.sha256
+	@mkdir -p $(MECO_BUILD)/logs
+	BASE_DATABASE=$(MECO_START) BASE_CELLS=$@ $(OPENROAD) scripts/base_cells.tcl > $(MECO_BUILD)/logs/base_cells.log 2>&1 \
+	  || { tail -20 $(MECO_BUILD)/logs/base_cells.log; exit 1; }
+	cd $(MECO_BUILD) && sha256sum -c $(CURDIR)/eco/base_cells.sha256 \
+	  || { echo "meco: the rebuilt base differs from release 1.2's cells"; rm -f base_cells.txt; exit 1; }
+
 # SYNTHESIS OF THE NEW RTL
 $(MECO_STAMPS)/synth: FORCE | $(STAMPS)/kit.unpacked
 	$(call stamp,flow/synth.tcl design.json $(RTL) $(KIT_DIR)/lib/SS.list,$(ETYPE_ENTRIES))
@@ -59,7 +69,7 @@ $(MECO_BUILD)/patch.v: eco/reserved_vid.v scripts/spare_liberty.py $(MECO_BUILD)
 # REWIRING AND ROUTE
 # The patch takes the nearest free spares, and its nets are routed with
 # every other net held. The held rounds of scripts/repair.mk follow.
-$(MECO_STAMPS)/patch: FORCE | $(MECO_BUILD)/patch.v
+$(MECO_STAMPS)/patch: FORCE | $(MECO_BUILD)/patch.v $(MECO_BUILD)/base_cells.txt
 	$(call stamp,$(MECO_START) $(MECO_BUILD)/patch.v flow/meco/patch.tcl $(MECO_SETUP) $(REPAIR_LIBRARY) $(ECO_HELD),rounds $(HELD_ROUNDS))
 
 $(MECO_BUILD)/8_1_patch.odb: $(MECO_STAMPS)/patch
