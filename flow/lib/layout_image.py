@@ -7,6 +7,7 @@ import klayout.lay as lay
 
 definition, picture = sys.argv[1:3]
 highlight = sys.argv[3] if len(sys.argv) > 3 else None
+wired = sys.argv[4] if len(sys.argv) > 4 else None
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 
 # LAYOUT
@@ -22,6 +23,7 @@ lefdef.cell_outline_layer = "OUTLINE"
 lefdef.produce_placement_blockages = True
 lefdef.placement_blockage_layer = "BLOCKAGE"
 lefdef.instance_property_name = "name"
+lefdef.net_property_name = "net"
 layout = db.Layout()
 layout.read(definition, options)
 
@@ -41,16 +43,39 @@ for layer in layout.layer_indexes():
         pins.insert(top.shapes(layer))
 top.shapes(layout.layer(1003, 0, "PORTS")).insert(pins.sized(int(0.4 / layout.dbu)))
 
-# Instances whose names begin with the optional third argument (such as
-# spare_g), enlarged to be seen.
+# Instances named by the optional third argument, enlarged to be seen: a
+# prefix (such as spare_g), or @FILE with a name first on each line. The
+# optional fourth argument, @FILE with a net a line, draws those nets' wires.
+def names(argument):
+    with open(argument[1:]) as file:
+        return {line.split()[0] for line in file if line.strip()}
+
+
 marked = db.Region()
 if highlight:
+    wanted = names(highlight) if highlight.startswith("@") else None
     for inst in top.each_inst():
         name = inst.property("name")
-        if name and str(name).startswith(highlight):
+        if name is None:
+            continue
+        name = str(name)
+        if (wanted is not None and name in wanted) or (wanted is None and name.startswith(highlight)):
             marked.insert(inst.bbox())
     print(f"layout_image: {marked.count()} instances marked")
 top.shapes(layout.layer(1004, 0, "MARKED")).insert(marked.sized(int(0.5 / layout.dbu)))
+wires = db.Region()
+if wired:
+    nets = names(wired)
+    for layer in layout.layer_indexes():
+        info = layout.get_info(layer)
+        if not (info.name.startswith("M") or info.name.startswith("V")) or "." in info.name:
+            continue
+        for shape in top.shapes(layer).each():
+            net = shape.property("net")
+            if net is not None and str(net) in nets:
+                wires.insert(shape.polygon)
+    print(f"layout_image: {wires.count()} wire shapes drawn")
+top.shapes(layout.layer(1005, 0, "WIRES")).insert(wires.sized(int(0.3 / layout.dbu)))
 
 # VIEW
 # Cell outlines over a faint power grid, with the channel blockages hatched
@@ -71,6 +96,7 @@ styles = [
     ("MACROS", "#8fa8d8", 0),
     ("PORTS", "#d02020", 0),
     ("MARKED", "#e01080", 0),
+    ("WIRES", "#10a040", 0),
 ]
 for name, colour, pattern in styles:
     for layer in layout.layer_indexes():
