@@ -61,7 +61,7 @@ $(MECO_BUILD)/reports/cones.rpt: $(MECO_BUILD)/1_synth.v scripts/meco_cones.py
 
 $(MECO_BUILD)/patch.v: eco/reserved_vid.v scripts/spare_liberty.py $(MECO_BUILD)/reports/cones.rpt
 	$(PYTHON) scripts/spare_liberty.py $(MECO_BUILD)/spares.lib $(subst $(eval) ,$(comma),$(SPARE_CELLS:%=%_ASAP7_75t_L)) \
-	  $(wildcard $(MECO_KIT)/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib)
+	  $(MECO_KIT)/lib/asap7sc7p5t_*_LVT_SS_nldm_*.lib
 	yosys -q -p "read_verilog eco/reserved_vid.v; synth -top vlt_reserved_vid -flatten; abc -liberty $(MECO_BUILD)/spares.lib; opt_clean; \
 	  stat -liberty $(MECO_BUILD)/spares.lib; write_verilog -noattr $@" > $(MECO_BUILD)/logs/patch_map.log 2>&1 \
 	  || { tail -20 $(MECO_BUILD)/logs/patch_map.log; exit 1; }
