@@ -92,22 +92,35 @@ proc net_place {net} {
   return {}
 }
 
+# The stage 5 register takes the patch output, and the old drop net feeds
+# the patch.
+set data [$register findITerm D]
+$data disconnect
+$data connect [dict get $bound new_drop]
+dict set changed meco_new_drop 1
+
 # ASSIGNMENT
-# The gates come from Yosys in an order where each input is a patch port or
-# an earlier gate's output. Each takes the free spare of its type nearest
-# to the mean place of its inputs' drivers, the last one also to the stage 5
-# register.
+# The gates are taken from the output back, so that the gate that drives
+# the register takes the spare nearest to it and the old drop path gains
+# the least wire. Each gate takes the free spare of its type nearest to the
+# mean place of the placed drivers of its inputs and loads of its output.
 set reach 40.0
 set used {}
 set changed [dict create]
 set lines {}
-foreach gate $gates {
+foreach gate [lreverse $gates] {
   lassign $gate name master connections
   set points {}
   dict for {pin net} $connections {
-    set place [net_place [dict get $bound $net]]
-    if {$place ne "" && ![string match Y $pin]} { lappend points $place }
-    if {$net eq "new_drop"} { lappend points [centre $register] }
+    set db_net [dict get $bound $net]
+    if {$pin ne "Y"} {
+      set place [net_place $db_net]
+      if {$place ne ""} { lappend points $place }
+      continue
+    }
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend points [centre [$iterm getInst]] }
+    }
   }
   if {[llength $points] == 0} {
     utl::error FLW 123 "patch gate $name has no placed input"
@@ -150,13 +163,6 @@ foreach gate $gates {
   lappend lines [format "%-24s %-22s %-8s %7.2f %7.2f %6.2f" [$choice getName] $master $name $sx $sy $best]
   lappend used $choice
 }
-
-# The stage 5 register takes the patch output, and the old drop net feeds
-# the patch.
-set data [$register findITerm D]
-$data disconnect
-$data connect [dict get $bound new_drop]
-dict set changed meco_new_drop 1
 
 set channel [open $report w]
 puts $channel "spare                    cell                   gate         x_um    y_um  from_um"
