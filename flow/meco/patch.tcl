@@ -171,10 +171,44 @@ close $channel
 puts [format "meco patch: %d gates on %d spares, %d nets changed" [llength $gates] [llength $used] [dict size $changed]]
 foreach line $lines { puts $line }
 
+# The layers and length of a net's wire, as a list of the length in um and
+# the layers with shapes.
+proc wire_summary {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {0.0 {}} }
+  set length 0
+  set layers {}
+  set paths [odb::new_dbWirePathItr]
+  $paths begin $wire
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+          dict set layers $layer 1
+        }
+        continue
+      }
+      dict set layers [[$shape getTechLayer] getName] 1
+      set length [expr {$length + max([$shape getDX], [$shape getDY])}]
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  return [list [flow::um $length] [lsort [dict keys $layers]]]
+}
+
 # ROUTE OF THE CHANGED NETS
 # The changed nets lose their wires and are routed again on M2 to M4 alone
 # (flow/meco/setup.tcl), with every other net held shape for shape
 # (flow/lib/changed_route.tcl).
+set before [dict create]
+foreach name [dict keys $changed] {
+  dict set before $name [wire_summary [$block findNet $name]]
+}
 set unrouted 0
 foreach name [dict keys $changed] {
   set wire [[$block findNet $name] getWire]
@@ -190,6 +224,17 @@ set reports [file join [flow::env BUILD] reports]
 file mkdir $reports
 set violations [flow::route_changed_nets $reports/${stage}_drc.rpt [file rootname $output].routed -top_routing_layer M4]
 puts "meco patch: router violations $violations"
+
+# Each changed net's wire before and after, for the masks that the change
+# touches.
+set channel [open [file rootname $report]_nets.rpt w]
+puts $channel "net                              before_um  before_layers              after_um  after_layers"
+foreach name [lsort [dict keys $changed]] {
+  lassign [dict get $before $name] old_length old_layers
+  lassign [wire_summary [$block findNet $name]] new_length new_layers
+  puts $channel [format "%-32s %9.1f  %-24s %9.1f  %s" $name $old_length [join $old_layers ,] $new_length [join $new_layers ,]]
+}
+close $channel
 if {$violations > 0} {
   utl::warn FLW 125 "the route of the changed nets ends with $violations violations, see $reports/${stage}_drc.rpt; the next rounds take them"
 }
