@@ -107,7 +107,9 @@ $(MECO_BUILD)/reports/6_final_%.rpt: $(MECO_BUILD)/6_final.spef flow/eco/timing.
 meco-reports: $(MECO_BUILD)/6_final.odb $(MECO_TIMING)
 	$(PYTHON) scripts/meco_layers.py $(MECO_START_DIR)/6_final.gds $(MECO_BUILD)/6_final.gds $(MECO_BUILD)/reports/layers.rpt \
 	  > $(MECO_BUILD)/logs/meco_layers.log 2>&1 || { tail -20 $(MECO_BUILD)/logs/meco_layers.log; exit 1; }
-	@cat $(MECO_BUILD)/reports/patch.rpt $(MECO_BUILD)/reports/layers.rpt
+	$(PYTHON) flow/lib/layout_image.py $(MECO_BUILD)/6_final.def $(MECO_BUILD)/reports/patch.png \
+	  @$(MECO_BUILD)/reports/patch.rpt @$(MECO_BUILD)/reports/patch_nets.rpt
+	@cat $(MECO_BUILD)/reports/patch.rpt $(MECO_BUILD)/reports/patch_nets.rpt $(MECO_BUILD)/reports/layers.rpt
 	@grep -h -A3 "^mode " $(MECO_TIMING)
 
 meco-sim: $(MECO_BUILD)/6_final.v
