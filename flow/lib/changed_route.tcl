@@ -14,6 +14,22 @@ proc flow::route_held {drc_report args} {
   set held {}
   set saved_guides {}
   set saved_pins {}
+
+  # Pins of dont_touch cells and nets (the spares) cannot be disconnected,
+  # so dont_touch is lifted for the route and set again after it.
+  set untouched {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend untouched $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend untouched $net
+    }
+  }
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
@@ -81,6 +97,9 @@ proc flow::route_held {drc_report args} {
       $guide setIsJumper $jumper
       $guide setIsConnectedToTerm $connected
     }
+  }
+  foreach object $untouched {
+    $object setDoNotTouch 1
   }
   return $violations
 }

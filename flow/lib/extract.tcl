@@ -76,7 +76,13 @@ proc flow::check_annotation {} {
     if {$object eq "NULL"} {
       set object [$block findITerm $name]
     }
-    if {$object eq "NULL" || [llength [[$object getNet] getITerms]] + [llength [[$object getNet] getBTerms]] > 1} {
+    if {$object eq "NULL"} {
+      lappend missing $name
+      continue
+    }
+    # An open output, such as a spare gate's, drives no net.
+    set net [$object getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       lappend missing $name
     }
   }
