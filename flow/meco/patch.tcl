@@ -222,7 +222,7 @@ global_route -end_incremental
 set stage [file rootname [file tail $output]]
 set reports [file join [flow::env BUILD] reports]
 file mkdir $reports
-set violations [flow::route_changed_nets $reports/${stage}_drc.rpt [file rootname $output].routed -top_routing_layer M4]
+set violations [flow::route_changed_nets $reports/${stage}_drc.rpt [file rootname $output].routed]
 puts "meco patch: router violations $violations"
 
 # Each changed net's wire before and after, for the masks that the change
