@@ -202,8 +202,8 @@ proc wire_summary {net} {
 }
 
 # ROUTE OF THE CHANGED NETS
-# The changed nets lose their wires and are routed again on M2 to M4 alone
-# (flow/meco/setup.tcl), with every other net held shape for shape
+# The changed nets lose their wires and are routed again on the flow's
+# layers (flow/meco/setup.tcl), with every other net held shape for shape
 # (flow/lib/changed_route.tcl).
 set before [dict create]
 foreach name [dict keys $changed] {

@@ -1,6 +1,7 @@
 source flow/eco/setup.tcl
 
 # ROUTING LAYERS
-# The patch's nets stay on M2 to M4, so that the masks above V3 keep every
-# shape.
-set_routing_layers -signal M2-M4 -clock M2-M7
+# The flow's signal layers, M2 to M7. With M2 to M4 alone the router stopped
+# on the old guides of the nets that gain a pin (DRT-0155, guide on M5), so
+# the masks that a change touches are measured afterwards instead.
+set_routing_layers -signal M2-M7 -clock M2-M7
