@@ -785,13 +785,19 @@ Routing
 ^^^^^^^
 
 Only the nets that the patch changes lose their wires and are routed again:
-the new nets, the old drop net and the tie nets that lose pins. Every other
-net is held as special wiring, shape for shape, while the router runs
-(flow/lib/changed_route.tcl, as in the kit-update ECO), and the held rounds
-of the kit-update ECO clear what the router leaves where new wires meet held
-ones. The changed nets may use M2 to M4, so the masks that the change can
-touch are V1, M2, V2, M3, V3 and M4. M1 and M5 to M9 and their vias keep
-every shape.
+the new nets, the old drop net, the descriptor bits' nets that gain a
+load, and the tie nets that lose pins. Every other net is held as special
+wiring, shape for shape, while the router runs (flow/lib/changed_route.tcl,
+as in the kit-update ECO), and the held rounds of the kit-update ECO clear
+what the router leaves where new wires meet held ones.
+
+The changed nets are routed on the flow's layers, M2 to M7. Held to M2 to
+M4, the router stopped on the old guides of the nets that gain a load
+(DRT-0155, a guide on M5). The masks that a change touches are therefore
+measured, not assumed: scripts/meco_layers.py compares the start and final
+GDS layer by layer, and the frozen check of sign-off keeps the base layers.
+The bound is the router's layer range, V1 to V6 and M2 to M7, with M8, M9
+and their vias untouched.
 
 Timing
 ^^^^^^
