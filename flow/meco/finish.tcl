@@ -1,6 +1,7 @@
 source flow/lib/flow.tcl
 source flow/lib/route.tcl
 source flow/lib/stream.tcl
+source flow/lib/extract.tcl
 flow::threads
 
 set build [flow::env BUILD]
