@@ -5,7 +5,13 @@
 # extraction. The repaired database is then timed in both modes.
 EXTRACT_LIBRARY := flow/lib/extract.tcl $(ROUTE_LIBRARY)
 REPAIR_LIBRARY := flow/lib/changed_route.tcl flow/lib/held_check.tcl flow/lib/held_reroute.tcl
-HELD_ROUNDS ?= 8
+HELD_ROUNDS ?= 12
+# Which nets the held rounds of the flow's own stages may route again:
+# "all" (every net of every marker so far) or "stage" (only the nets that
+# the stage routed, with obstructions over the markers, as the metal-only
+# ECO does). "stage" is not yet tried on the flow's stages.
+HELD_MOVE ?= all
+HELD_ONLY = $(if $(filter stage,$(HELD_MOVE)),$(basename $@).routed)
 REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 # WHERE ROUTED NETS MEET HELD WIRES
@@ -20,13 +26,35 @@ REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -th
 # checks judge them. Each round took about half of the markers away in run
 # release-1.0, and the ECO's functional stage still had 2 after four
 # rounds, which one more round of routing again cleared (runs/release-eco.rst).
+# Each round routes again the nets of every marker found so far in the
+# stage, not only this round's: in run release-1.2-s1 the ECO's functional
+# stage swung between pairs (net3271 met _19066_ in odd rounds and _29880_
+# in even ones, each pair routed with the third net held), and four
+# markers were left after nine rounds. Routed together, such nets see one
+# another, which the router does not do with held wires.
 # vlt's stages ended after one round, so the count does not change them,
 # and their stamps do not list this file; the ECO's stamps do.
+# Where only some nets may move (the metal-only ECO), a seventh argument
+# names them, one a line: the rounds then route those of the marked nets
+# again and keep the other nets' wires, with an obstruction over every
+# marker found so far in the stage (flow/lib/held_reroute.tcl).
+# The union grew too far in the ECO's functional stage of release 1.2's
+# first release run: from 96 markers its rounds found 44, 25, 15, 27 and
+# 15, as each larger set of nets routed again met new held wires. The
+# ECO's stages therefore take the partners rule (an eighth argument,
+# "partners"): each round routes again the nets of this round's markers
+# and every net that any of them met in an earlier marker of the stage, so
+# that nets which swing between pairs are routed together while the set
+# stays near this round's. vlt's stages keep the union, with which release
+# 1.2's release run passed its check in five rounds.
 # Arguments: the database, written back in place; the file of routed nets
 # that the stage wrote; the stage's router report; the setup script; the
-# openroad command; the stage report.
+# openroad command; the stage report; optionally the nets that may move;
+# optionally "partners".
 define held_fix
-	@nets=$(2); drc=$(3); round=1; \
+	@nets=$(2); drc=$(3); round=1; union=$(basename $(1))_held_union.txt; : > $$union; \
+	marks=$(basename $(1))_held_markers.txt; : > $$marks; \
+	pairs=$(basename $(1))_held_partners.txt; : > $$pairs; \
 	while [ -s "$$nets" ]; do \
 	  out=$(basename $(1))_held_$$round; rm -rf $$out; mkdir -p $$out; \
 	  CHECK_DATABASE=$(1) CHECK_NETS_FILE=$$nets CHECK_DRC=$$drc CHECK_OUT=$$out CHECK_SETUP=$(4) \
@@ -42,7 +70,16 @@ define held_fix
 	    fi; \
 	    echo "held_fix: markers are left after $(HELD_ROUNDS) rounds; sign-off's routing and DRC checks judge them" | tee -a $(6); break; \
 	  fi; \
-	  REROUTE_DATABASE=$(1) REROUTE_NETS_FILE=$$out/nets.txt REROUTE_BOXES=$$out/boxes.txt REROUTE_REPORT=$$out/drc.rpt \
+	  cat $$out/partners.txt >> $$pairs; \
+	  if [ "$(8)" = partners ]; then \
+	    awk -F'\t' 'NR == FNR { now[$$0] = 1; next } { for (i = 1; i <= NF; i++) if ($$i in now) { for (j = 1; j <= NF; j++) print $$j; break } }' \
+	      $$out/nets.txt $$pairs | cat - $$out/nets.txt | sort -u > $$out/nets_union.txt; \
+	  else \
+	    cat $$out/nets.txt >> $$union; sort -u -o $$union $$union; cp $$union $$out/nets_union.txt; \
+	  fi; \
+	  cat $$out/markers.txt >> $$marks; cp $$marks $$out/markers_union.txt; \
+	  REROUTE_DATABASE=$(1) REROUTE_NETS_FILE=$$out/nets_union.txt REROUTE_BOXES=$$out/boxes.txt REROUTE_REPORT=$$out/drc.rpt \
+	    REROUTE_ONLY=$(7) REROUTE_BLOCK=$(if $(7),$$out/markers_union.txt) \
 	    REROUTE_SETUP=$(4) $(5) flow/lib/held_reroute.tcl > $$out/reroute.log 2>&1 || { tail -20 $$out/reroute.log; exit 1; }; \
 	  grep '^held_reroute' $$out/reroute.log | sed "s/^/round $$round: /" | tee -a $(6); \
 	  nets=$$out/drc.routed; drc=$$out/drc.rpt; round=$$((round + 1)); \
@@ -63,13 +100,13 @@ $(BUILD)/5_route.spef: $(STAMPS)/extract_route
 
 # FUNCTIONAL ROUND
 $(STAMPS)/repair_func: FORCE | $(BUILD)/5_route.spef
-	$(call stamp,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SETUP) constraints/vlt_func.sdc $(EXTRACT_LIBRARY) $(REPAIR_LIBRARY) flow/vlt/repair.tcl,)
+	$(call stamp,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SETUP) constraints/vlt_func.sdc $(EXTRACT_LIBRARY) $(REPAIR_LIBRARY) flow/vlt/repair.tcl,move $(HELD_MOVE))
 
 $(BUILD)/5_2_1_func.odb: $(STAMPS)/repair_func
 	REPAIR_MODE=func REPAIR_INPUT=$(BUILD)/5_route.odb REPAIR_SPEF=$(BUILD)/5_route.spef REPAIR_OUTPUT=$@ \
 	  $(REPAIR_OPENROAD) flow/vlt/repair.tcl > $(BUILD)/logs/5_2_1_func.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/5_2_1_func.log; exit 1; }
-	$(call held_fix,$@,$(basename $@).routed,$(BUILD)/reports/5_2_1_func_drc.rpt,flow/vlt/setup.tcl,$(REPAIR_OPENROAD),$(BUILD)/reports/5_2_1_func.rpt)
+	$(call held_fix,$@,$(basename $@).routed,$(BUILD)/reports/5_2_1_func_drc.rpt,flow/vlt/setup.tcl,$(REPAIR_OPENROAD),$(BUILD)/reports/5_2_1_func.rpt,$(HELD_ONLY))
 
 $(STAMPS)/extract_func: FORCE | $(BUILD)/5_2_1_func.odb
 	$(call stamp,$(BUILD)/5_2_1_func.odb flow/vlt/extract.tcl $(EXTRACT_LIBRARY),)
@@ -79,13 +116,13 @@ $(BUILD)/5_2_1_func.spef: $(STAMPS)/extract_func
 
 # SHIFT ROUND
 $(STAMPS)/repair_shift: FORCE | $(BUILD)/5_2_1_func.spef
-	$(call stamp,$(BUILD)/5_2_1_func.odb $(BUILD)/5_2_1_func.spef $(SETUP) constraints/vlt_shift.sdc $(EXTRACT_LIBRARY) $(REPAIR_LIBRARY) flow/vlt/repair.tcl,)
+	$(call stamp,$(BUILD)/5_2_1_func.odb $(BUILD)/5_2_1_func.spef $(SETUP) constraints/vlt_shift.sdc $(EXTRACT_LIBRARY) $(REPAIR_LIBRARY) flow/vlt/repair.tcl,move $(HELD_MOVE))
 
 $(BUILD)/5_2_repair.odb: $(STAMPS)/repair_shift
 	REPAIR_MODE=shift REPAIR_INPUT=$(BUILD)/5_2_1_func.odb REPAIR_SPEF=$(BUILD)/5_2_1_func.spef REPAIR_OUTPUT=$@ \
 	  $(REPAIR_OPENROAD) flow/vlt/repair.tcl > $(BUILD)/logs/5_2_repair.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/5_2_repair.log; exit 1; }
-	$(call held_fix,$@,$(basename $@).routed,$(BUILD)/reports/5_2_repair_drc.rpt,flow/vlt/setup.tcl,$(REPAIR_OPENROAD),$(BUILD)/reports/5_2_repair.rpt)
+	$(call held_fix,$@,$(basename $@).routed,$(BUILD)/reports/5_2_repair_drc.rpt,flow/vlt/setup.tcl,$(REPAIR_OPENROAD),$(BUILD)/reports/5_2_repair.rpt,$(HELD_ONLY))
 
 $(STAMPS)/extract_repair: FORCE | $(BUILD)/5_2_repair.odb
 	$(call stamp,$(BUILD)/5_2_repair.odb flow/vlt/extract.tcl $(EXTRACT_LIBRARY),)

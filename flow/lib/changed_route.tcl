@@ -118,8 +118,8 @@ proc flow::route_held {drc_report args} {
 # one net, which sign-off does not find (453 of 460 over the whole die in
 # run full-p1); those are left alone.
 
-# Windows around the given nets, from their pins' cells and ports, grown by
-# margin (dbu) and merged where they overlap.
+# Windows around the given nets, from their pins' cells, ports and wires,
+# grown by margin (dbu) and merged where they overlap.
 proc flow::net_windows {nets margin} {
   set boxes {}
   foreach net $nets {
@@ -134,6 +134,24 @@ proc flow::net_windows {nets margin} {
     foreach rect $rects {
       lappend x0 [$rect xMin]; lappend y0 [$rect yMin]
       lappend x1 [$rect xMax]; lappend y1 [$rect yMax]
+    }
+    # The wire itself: a route can leave its pins' box. In run
+    # release-1.2-s1, net2619 ran 11 um below its pins' box and met a held
+    # net there, which no window covered and sign-off found.
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set paths [odb::new_dbWirePathItr]
+      $paths begin $wire
+      set path [odb::new_dbWirePath]
+      set path_shape [odb::new_dbWirePathShape]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          lappend x0 [$shape xMin]; lappend y0 [$shape yMin]
+          lappend x1 [$shape xMax]; lappend y1 [$shape yMax]
+        }
+      }
+      odb::delete_dbWirePathItr $paths
     }
     if {[llength $x0] == 0} continue
     lappend boxes [list [expr {[tcl::mathfunc::min {*}$x0] - $margin}] [expr {[tcl::mathfunc::min {*}$y0] - $margin}] \

@@ -18,6 +18,60 @@ set block [ord::get_db_block]
 set channel [open $nets_file]
 set names [split [string trim [read $channel]] "\n"]
 close $channel
+# A route that may move only some nets (REROUTE_ONLY, one name a line: the
+# metal-only ECO's changed nets) routes again only those of the marked nets,
+# and instead of freeing the other net at a marker it keeps the moved net's
+# new wire off the marker: an obstruction on the marker's layer over its box,
+# grown by REROUTE_BLOCK_MARGIN (um, 0.05 by default, against the kit's
+# corner spacing of 0.02 um), for each box in REROUTE_BLOCK (layer and box in
+# um, one a line). The obstructions go before the database is written.
+set only {}
+if {[info exists ::env(REROUTE_ONLY)] && $::env(REROUTE_ONLY) ne ""} {
+  flow::require $::env(REROUTE_ONLY)
+  set channel [open $::env(REROUTE_ONLY)]
+  set allowed [dict create]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict set allowed [string map {\\ ""} $name] 1
+  }
+  close $channel
+  foreach name $names {
+    if {[dict exists $allowed [string map {\\ ""} $name]]} {
+      lappend only $name
+    } else {
+      puts "held_reroute: $name is held, since it is not among the nets that may move"
+    }
+  }
+  if {[llength $only] == 0} {
+    utl::error FLW 175 "held_reroute: none of the marked nets may move"
+  }
+  set names $only
+}
+set obstructions {}
+if {[llength $only] && [info exists ::env(REROUTE_BLOCK)] && $::env(REROUTE_BLOCK) ne ""} {
+  flow::require $::env(REROUTE_BLOCK)
+  set margin 0.05
+  if {[info exists ::env(REROUTE_BLOCK_MARGIN)]} {
+    set margin $::env(REROUTE_BLOCK_MARGIN)
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set channel [open $::env(REROUTE_BLOCK)]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^(\S+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} $line -> name x0 y0 x1 y1]} {
+      utl::error FLW 176 "held_reroute: cannot read marker line: $line"
+    }
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 177 "held_reroute: marker on $name, which the technology lacks"
+    }
+    lappend obstructions [odb::dbObstruction_create $block $layer \
+      [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+      [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+  }
+  close $channel
+  puts "held_reroute: [llength $obstructions] obstructions over the markers"
+}
 foreach name $names {
   set net [flow::find_net $name]
   set wire [$net getWire]
@@ -28,7 +82,7 @@ foreach name $names {
 # The nets near each marker (REROUTE_BOXES, one box a line in um) are
 # routed again too, so that the router may move what blocked it.
 set freed {}
-if {[info exists ::env(REROUTE_BOXES)] && [file exists $::env(REROUTE_BOXES)]} {
+if {[llength $only] == 0 && [info exists ::env(REROUTE_BOXES)] && [file exists $::env(REROUTE_BOXES)]} {
   set channel [open $::env(REROUTE_BOXES)]
   set boxes [split [string trim [read $channel]] "\n"]
   close $channel
@@ -36,6 +90,9 @@ if {[info exists ::env(REROUTE_BOXES)] && [file exists $::env(REROUTE_BOXES)]} {
 }
 set started [clock seconds]
 set violations [flow::route_changed_nets $report [file rootname $report].routed]
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 puts [format "held_reroute: %d nets routed again, %d more near the markers, %d violations, %d s" \
   [llength $names] [llength $freed] $violations [expr {[clock seconds] - $started}]]
 flow::write_stage $database

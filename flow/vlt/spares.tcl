@@ -123,16 +123,32 @@ for {set y [expr {$core_y0 + $reach / 2}]} {$y < $core_y1} {set y [expr {$y + $p
 }
 set lattice [llength $points]
 
-# Registers out of reach
+# Registers out of reach. A register that global placement left on a
+# macro or its halo, with no free site within reach, is skipped, since
+# legalization moves it off. The spare check judges its distance once it is
+# placed.
+proc spare_on_macro {x y} {
+  foreach box $::obstacles {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+set skipped 0
 foreach register $registers {
   if {[spare_distance $register $points] <= $reach} continue
   set point [spare_nearest_free {*}$register]
+  if {($point eq "" || [spare_distance $register [list $point]] > $reach) && [spare_on_macro {*}$register]} {
+    incr skipped
+    continue
+  }
   if {$point eq "" || [spare_distance $register [list $point]] > $reach} {
     utl::error FLW 110 "no free site for a spare group within $reach um of the register at $register"
   }
   lappend points $point
 }
 puts "spares: [llength $points] groups, $lattice on the lattice and [expr {[llength $points] - $lattice}] beside registers out of its reach"
+puts "spares: $skipped registers out of reach with no free site near, left on a macro by global placement"
 
 # GROUP CELLS
 # Each group is laid out in rows of 2.4 um around its point. The tie cell holds
