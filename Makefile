@@ -221,14 +221,18 @@ reports-grt: $(BUILD)/5_1_grt.odb
 
 # SIGN-OFF
 # Every stage to GDS, the own reports and gate-level simulations, then the
-# whole sign-off run. Its verdict is the last line.
+# whole sign-off run. vlt's sign-off runs beside the ECO, which starts from
+# vlt's final database and does not read what that run writes; its output
+# goes to build/logs/signoff_vlt.log and is shown when both have ended.
+# The verdicts are the last lines of each.
 SIGNOFF_OUT ?= build/signoff/vlt
 SIGNOFF_JOBS ?= 8
 
 signoff: reports
 	$(MAKE) scan-sim reset-sim formal
-	signoff run signoff/vlt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS); \
-	  status=$$?; $(MAKE) signoff-eco || status=1; exit $$status
+	signoff run signoff/vlt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(BUILD)/logs/signoff_vlt.log 2>&1 & vlt=$$!; \
+	  status=0; $(MAKE) signoff-eco || status=1; wait $$vlt || status=1; \
+	  cat $(BUILD)/logs/signoff_vlt.log; exit $$status
 
 # SPARE CELLS
 # The spare groups of any database against the list written at placement:

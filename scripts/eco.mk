@@ -18,16 +18,19 @@ ECO_ROUTE_OPENROAD = $(ECO_ENV) NUM_THREADS=$(ECO_ROUTE_THREADS) openroad -no_in
 .PHONY: eco eco-reports eco-sim check-eco test-check-eco signoff-eco
 .PRECIOUS: $(ECO_STAMPS)/extract_% $(ECO_BUILD)/%.spef
 
+# Which nets each held round of the ECO routes again (scripts/repair.mk).
+ECO_HELD_GROW ?= partners
+
 # SWAP
 # Every banned instance takes an allowed cell of the same function.
 $(ECO_STAMPS)/swap: FORCE | $(ECO_START) $(STAMPS)/kit-eco.written
-	$(call stamp,$(ECO_START) flow/eco/swap.tcl $(LIBRARY) $(ROUTE_LIBRARY) $(REPAIR_LIBRARY) $(ECO_HELD) $(KIT_ECO_DIR)/banned.txt,rounds $(HELD_ROUNDS) move $(HELD_MOVE))
+	$(call stamp,$(ECO_START) flow/eco/swap.tcl $(LIBRARY) $(ROUTE_LIBRARY) $(REPAIR_LIBRARY) $(ECO_HELD) $(KIT_ECO_DIR)/banned.txt,rounds $(HELD_ROUNDS) move $(HELD_MOVE) grow $(ECO_HELD_GROW))
 
 $(ECO_BUILD)/7_1_swap.odb: $(ECO_STAMPS)/swap
 	@mkdir -p $(ECO_BUILD)/logs
 	$(ECO_ENV) ECO_START=$(ECO_START) NUM_THREADS=$(ECO_ROUTE_THREADS) \
 	  openroad -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit flow/eco/swap.tcl > $(ECO_LOG) 2>&1 || $(ECO_FAILED)
-	$(call held_fix,$@,$(basename $@).routed,$(ECO_BUILD)/reports/7_1_swap_drc.rpt,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_1_swap.rpt,$(HELD_ONLY))
+	$(call held_fix,$@,$(basename $@).routed,$(ECO_BUILD)/reports/7_1_swap_drc.rpt,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_1_swap.rpt,$(HELD_ONLY),$(ECO_HELD_GROW))
 
 # EXTRACTION
 # Each stage database is extracted with the updated rules.
@@ -47,18 +50,18 @@ ECO_REPAIR = $(ECO_ENV) NUM_THREADS=$(ECO_ROUTE_THREADS) REPAIR_OUTPUT=$@ \
   openroad -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit flow/eco/repair.tcl > $(ECO_LOG) 2>&1 || $(ECO_FAILED)
 
 $(ECO_STAMPS)/func: FORCE | $(ECO_BUILD)/7_1_swap.spef
-	$(call stamp,$(ECO_BUILD)/7_1_swap.odb $(ECO_BUILD)/7_1_swap.spef flow/eco/repair.tcl $(ECO_SETUP) $(REPAIR_LIBRARY) $(ECO_HELD) constraints/vlt_func.sdc,rounds $(HELD_ROUNDS) move $(HELD_MOVE))
+	$(call stamp,$(ECO_BUILD)/7_1_swap.odb $(ECO_BUILD)/7_1_swap.spef flow/eco/repair.tcl $(ECO_SETUP) $(REPAIR_LIBRARY) $(ECO_HELD) constraints/vlt_func.sdc,rounds $(HELD_ROUNDS) move $(HELD_MOVE) grow $(ECO_HELD_GROW))
 
 $(ECO_BUILD)/7_2_func.odb: $(ECO_STAMPS)/func
 	ECO_MODE=func REPAIR_INPUT=$(ECO_BUILD)/7_1_swap.odb REPAIR_SPEF=$(ECO_BUILD)/7_1_swap.spef $(ECO_REPAIR)
-	$(call held_fix,$@,$(basename $@).routed,$(ECO_BUILD)/reports/7_2_func_drc.rpt,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_2_func.rpt,$(HELD_ONLY))
+	$(call held_fix,$@,$(basename $@).routed,$(ECO_BUILD)/reports/7_2_func_drc.rpt,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_2_func.rpt,$(HELD_ONLY),$(ECO_HELD_GROW))
 
 $(ECO_STAMPS)/shift: FORCE | $(ECO_BUILD)/7_2_func.spef
-	$(call stamp,$(ECO_BUILD)/7_2_func.odb $(ECO_BUILD)/7_2_func.spef flow/eco/repair.tcl $(ECO_SETUP) $(REPAIR_LIBRARY) $(ECO_HELD) constraints/vlt_shift.sdc,rounds $(HELD_ROUNDS) move $(HELD_MOVE))
+	$(call stamp,$(ECO_BUILD)/7_2_func.odb $(ECO_BUILD)/7_2_func.spef flow/eco/repair.tcl $(ECO_SETUP) $(REPAIR_LIBRARY) $(ECO_HELD) constraints/vlt_shift.sdc,rounds $(HELD_ROUNDS) move $(HELD_MOVE) grow $(ECO_HELD_GROW))
 
 $(ECO_BUILD)/7_3_shift.odb: $(ECO_STAMPS)/shift
 	ECO_MODE=shift REPAIR_INPUT=$(ECO_BUILD)/7_2_func.odb REPAIR_SPEF=$(ECO_BUILD)/7_2_func.spef $(ECO_REPAIR)
-	$(call held_fix,$@,$(basename $@).routed,$(ECO_BUILD)/reports/7_3_shift_drc.rpt,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_3_shift.rpt,$(HELD_ONLY))
+	$(call held_fix,$@,$(basename $@).routed,$(ECO_BUILD)/reports/7_3_shift_drc.rpt,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_3_shift.rpt,$(HELD_ONLY),$(ECO_HELD_GROW))
 
 # FINISH
 # The rows are filled again, and the database, DEF, netlist and GDS written.

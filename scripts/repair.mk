@@ -5,7 +5,7 @@
 # extraction. The repaired database is then timed in both modes.
 EXTRACT_LIBRARY := flow/lib/extract.tcl $(ROUTE_LIBRARY)
 REPAIR_LIBRARY := flow/lib/changed_route.tcl flow/lib/held_check.tcl flow/lib/held_reroute.tcl
-HELD_ROUNDS ?= 8
+HELD_ROUNDS ?= 12
 # Which nets the held rounds of the flow's own stages may route again:
 # "all" (every net of every marker so far) or "stage" (only the nets that
 # the stage routed, with obstructions over the markers, as the metal-only
@@ -38,12 +38,23 @@ REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -th
 # names them, one a line: the rounds then route those of the marked nets
 # again and keep the other nets' wires, with an obstruction over every
 # marker found so far in the stage (flow/lib/held_reroute.tcl).
+# The union grew too far in the ECO's functional stage of release 1.2's
+# first release run: from 96 markers its rounds found 44, 25, 15, 27 and
+# 15, as each larger set of nets routed again met new held wires. The
+# ECO's stages therefore take the partners rule (an eighth argument,
+# "partners"): each round routes again the nets of this round's markers
+# and every net that any of them met in an earlier marker of the stage, so
+# that nets which swing between pairs are routed together while the set
+# stays near this round's. vlt's stages keep the union, with which release
+# 1.2's release run passed its check in five rounds.
 # Arguments: the database, written back in place; the file of routed nets
 # that the stage wrote; the stage's router report; the setup script; the
-# openroad command; the stage report; optionally the nets that may move.
+# openroad command; the stage report; optionally the nets that may move;
+# optionally "partners".
 define held_fix
 	@nets=$(2); drc=$(3); round=1; union=$(basename $(1))_held_union.txt; : > $$union; \
 	marks=$(basename $(1))_held_markers.txt; : > $$marks; \
+	pairs=$(basename $(1))_held_partners.txt; : > $$pairs; \
 	while [ -s "$$nets" ]; do \
 	  out=$(basename $(1))_held_$$round; rm -rf $$out; mkdir -p $$out; \
 	  CHECK_DATABASE=$(1) CHECK_NETS_FILE=$$nets CHECK_DRC=$$drc CHECK_OUT=$$out CHECK_SETUP=$(4) \
@@ -59,7 +70,13 @@ define held_fix
 	    fi; \
 	    echo "held_fix: markers are left after $(HELD_ROUNDS) rounds; sign-off's routing and DRC checks judge them" | tee -a $(6); break; \
 	  fi; \
-	  cat $$out/nets.txt >> $$union; sort -u -o $$union $$union; cp $$union $$out/nets_union.txt; \
+	  cat $$out/partners.txt >> $$pairs; \
+	  if [ "$(8)" = partners ]; then \
+	    awk -F'\t' 'NR == FNR { now[$$0] = 1; next } { for (i = 1; i <= NF; i++) if ($$i in now) { for (j = 1; j <= NF; j++) print $$j; break } }' \
+	      $$out/nets.txt $$pairs | cat - $$out/nets.txt | sort -u > $$out/nets_union.txt; \
+	  else \
+	    cat $$out/nets.txt >> $$union; sort -u -o $$union $$union; cp $$union $$out/nets_union.txt; \
+	  fi; \
 	  cat $$out/markers.txt >> $$marks; cp $$marks $$out/markers_union.txt; \
 	  REROUTE_DATABASE=$(1) REROUTE_NETS_FILE=$$out/nets_union.txt REROUTE_BOXES=$$out/boxes.txt REROUTE_REPORT=$$out/drc.rpt \
 	    REROUTE_ONLY=$(7) REROUTE_BLOCK=$(if $(7),$$out/markers_union.txt) \

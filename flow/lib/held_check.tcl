@@ -38,7 +38,7 @@ set nets {}
 foreach name $names {
   lappend nets [flow::find_net $name]
 }
-file delete $out/nets.txt $out/boxes.txt $out/markers.txt
+file delete $out/nets.txt $out/boxes.txt $out/markers.txt $out/partners.txt
 lassign [flow::meeting_markers $nets $out/check] windows markers meeting
 puts "held_check: [llength $nets] nets, [llength $windows] windows, [llength $markers] markers, [llength $meeting] where the nets meet others"
 # The violations that the last route reported, from its own report
@@ -82,6 +82,21 @@ if {[llength $meeting] || [llength $violations]} {
   set channel [open $out/markers.txt w]
   foreach marker [concat $violations $meeting] {
     puts $channel "[lindex $marker 1] [lindex $marker 2]"
+  }
+  close $channel
+  # Each marker's routable nets on one line, separated by tabs, so that a
+  # later round can route a net again with the nets it met before
+  # (scripts/repair.mk, the partners rule).
+  set channel [open $out/partners.txt w]
+  foreach marker [concat $violations $meeting] {
+    set line {}
+    foreach name [lindex $marker 3] {
+      set net [flow::find_net $name]
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend line [$net getName]
+      }
+    }
+    puts $channel [join $line "\t"]
   }
   close $channel
   puts "held_check: FOUND [llength $meeting] markers and [llength $violations] router violations, [dict size $again] nets to route again"
