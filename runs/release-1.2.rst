@@ -282,3 +282,37 @@ nets held, was still clearing 27 router violations after more than 25
 minutes when it was stopped. The obstructions may block pin access there;
 that was not looked into. The next release run of release 1.2 needs held
 rounds that converge, tried first on that database.
+
+Second release run
+------------------
+
+Branch release-1.2 (commits a04f038, 3f18719, 630064d and c85aa59) was not
+merged into main, and it was lost with the machine that held it; so were
+every build folder of the runs above. The branch is rebuilt as one commit,
+2fc8b86, on release-1.2-base (71f7f13), and merged into main with main's
+content kept (3ee0745), so that it stays reachable:
+
+- from main, as they were landed there: the spare fallback
+  (flow/vlt/spares.tcl), the held rounds' wire windows
+  (flow/lib/changed_route.tcl), the union of marked nets and the stage-only
+  mode (scripts/repair.mk, scripts/eco.mk, flow/lib/held_check.tcl,
+  flow/lib/held_reroute.tcl), and runs/signoff.csv without its
+  ``vlt_meco`` rows, so ``vlt``'s flow is the first release run's;
+- new: the ECO's held rounds take the partners rule. Each round routes
+  again the nets of this round's markers and every net that one of them met
+  in an earlier marker of the stage (held_check writes each marker's nets
+  to partners.txt). Under the union, the first release run's functional
+  stage went from 96 markers to 44, 25, 15, 27 and 15, each larger set
+  meeting new held wires; under the old rule of this round's nets alone,
+  run release-1.2-s1 ended after nine rounds on four markers whose nets
+  swung between pairs. The partners rule routes such a pair together
+  with the net it met before, as the union does, while the set stays near
+  this round's. The rule was checked with stand-in check and route
+  commands (the routed set of each round, as above) but not on a database
+  before this run. The rounds' count is 12 (was 8);
+- ``make signoff`` runs ``vlt``'s sign-off beside the ECO, whose stages
+  start from ``vlt``'s final database.
+
+One ``make signoff`` of commit 2fc8b86 from a fresh clone with an empty
+build folder began at 20:29 with the default thread counts. Its synthesized
+netlist has the first run's digest (sha256 94bf8775a2859481).

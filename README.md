@@ -21,11 +21,17 @@ band. The power grid is drawn in runs/img/grid-g2.png.*
 ## Status
 
 Releases 1.0 and 1.1 are signed off at both levels. Release 1.2 (spare
-cells) is signed off at `vlt` only: one `make signoff` of commit 630064d
-(branch release-1.2) from a fresh clone and an empty build folder ended
-`SIGNOFF PASS vlt`, and `--release` passed, but the same run's kit-update
-ECO stopped in held rounds that did not converge, so `vlt_eco` was not
-judged and release 1.2 is not released (runs/release-1.2.rst). Release 1.3
+cells) is not released. Its first release run, one `make signoff` of commit
+630064d from a fresh clone and an empty build folder, ended `SIGNOFF PASS
+vlt`, and `--release` passed, but the same run's kit-update ECO stopped in
+held rounds that did not converge, so `vlt_eco` was not judged
+(runs/release-1.2.rst). Commit 630064d and the rest of branch release-1.2
+were never merged into main and are lost: the machine that held them was
+replaced. The branch is rebuilt at commit 2fc8b86 on release-1.2-base
+(71f7f13), merged into main with main's content kept, with the same flow
+for `vlt` and a new rule for the ECO's held rounds (the partners rule,
+scripts/repair.mk); a second release run of it is under way
+(runs/release-1.2.rst, Second release run). Release 1.3
 (the reserved VID by a metal-only ECO) has run as trials only
 (runs/meco-m2.rst). The figures below the release table are release 1.1's
 (run release-1.1-r2, commit 29320d4) unless a column names release 1.2.
@@ -37,8 +43,8 @@ Release 1.1's own clock tree targets were missed.
 | 1.0 | b26fcc6 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release-eco (`--release` and `make signoff` at b26fcc6) | Kit-update ECO: banned cells removed, 10% more wire capacitance on M1 to M7 |
 | 1.1 | 29320d4 | `vlt` | `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | release-1.1-r2 (`make signoff` and `--release`) | Release 1.0's databases built by one `make signoff` at one commit. SDC views written out and read without the sign-off command's sdc.tcl, clock report measured as sign-off measures, worst paths in the run records. Clock tree targets missed (below) |
 | 1.1 | 29320d4 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release-1.1-r2 (`make signoff` and `--release`) | As `vlt` |
-| 1.2 | 630064d | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels` | release-1.2 (`make signoff` of branch release-1.2) | Spare cells (57 groups), the bench's power-up fault mended, held rounds that check each routed wire; RTL as release 1.1 |
-| 1.2 | 630064d | `vlt_eco` | not judged: the release run's ECO stopped in its held rounds, which did not converge (15 markers after six rounds) | release-1.2 | As `vlt`; release 1.2 is not released until `vlt_eco` passes from one `make signoff` |
+| 1.2 | 630064d (lost) | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels` | release-1.2, first release run (`make signoff` of branch release-1.2) | Spare cells (57 groups), the bench's power-up fault mended, held rounds that check each routed wire; RTL as release 1.1 |
+| 1.2 | 630064d (lost) | `vlt_eco` | not judged: the release run's ECO stopped in its held rounds, which did not converge (15 markers after six rounds) | release-1.2 | As `vlt`; release 1.2 is not released until `vlt_eco` passes from one `make signoff` |
 | 1.3 | - | `vlt_meco` | trial m2 only: `SIGNOFF FAIL vlt_meco: 26 passed; failed: routing, drc, record`, on its start's own five markers | meco-m2 | Not released. Frames with the reserved VID 0xFFF dropped by a metal-only ECO |
 
 Release 1.1 against release 1.2 (sign-off's figures; runs release-1.1-r2
