@@ -3,7 +3,7 @@
 # kit-update ECO. The base is built from release 1.2's commit in a folder
 # of its own, by that commit's Makefile, so that its databases are release
 # 1.2's whatever this checkout's flow holds.
-MECO_BASE_COMMIT ?= 630064d958073b324f3a5bb119bf87c54ba6a04e
+MECO_BASE_COMMIT ?= 2fc8b86514a5c8bde0cf1cf89999d6c4305eb591
 MECO_BASE ?= build/base
 MECO_BUILD ?= build/vlt_meco
 MECO_START ?= $(MECO_BASE)/build/vlt_eco/6_final.odb

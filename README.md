@@ -290,7 +290,7 @@ build folder:
 
     git checkout b26fcc6 && make signoff    # release 1.0
     git checkout 29320d4 && make signoff    # release 1.1
-    git checkout 630064d && make signoff    # release 1.2 (branch release-1.2)
+    git checkout 2fc8b86 && make signoff    # release 1.2 (branch release-1.2, merged into main)
 
 A clone does not carry the tags `v1.0` and `v1.1`, which were set in the
 build clones, so the commits above are the record. Main's head holds
