@@ -6,6 +6,7 @@
 EXTRACT_LIBRARY := flow/lib/extract.tcl $(ROUTE_LIBRARY)
 REPAIR_LIBRARY := flow/lib/changed_route.tcl flow/lib/held_check.tcl flow/lib/held_reroute.tcl
 HELD_ROUNDS ?= 12
+HELD_BLOCK_MARKERS ?= 30
 # Which nets the held rounds of the flow's own stages may route again:
 # "all" (every net of every marker so far) or "stage" (only the nets that
 # the stage routed, with obstructions over the markers, as the metal-only
@@ -47,6 +48,19 @@ REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -th
 # that nets which swing between pairs are routed together while the set
 # stays near this round's. vlt's stages keep the union, with which release
 # 1.2's release run passed its check in five rounds.
+# The partners rule alone did not converge either: in release 1.2's second
+# release run the ECO's functional stage went 96, 44, 26, 17, then between
+# 2 and 10 markers for eight rounds, and some markers came back where an
+# earlier round had left them (_30146_ and net3381 on M2 at 67.703 49.500
+# um in rounds 4 and 10). Once a round finds at most HELD_BLOCK_MARKERS
+# markers, the route again therefore also puts an obstruction over each of
+# this round's markers, grown by 0.05 um (flow/lib/held_reroute.tcl), so
+# that neither net's new wire comes back there. On a copy of that stage's
+# database after its ninth round, the tenth round's 2 markers took 2
+# obstructions, 4 nets were routed again, and the next check passed.
+# Obstructions over the 96 markers of a first round, in a route that could
+# move only the stage's own nets, left the router's violations unresolved
+# after 25 minutes, so they wait until the markers are few.
 # Arguments: the database, written back in place; the file of routed nets
 # that the stage wrote; the stage's router report; the setup script; the
 # openroad command; the stage report; optionally the nets that may move;
@@ -71,6 +85,8 @@ define held_fix
 	    echo "held_fix: markers are left after $(HELD_ROUNDS) rounds; sign-off's routing and DRC checks judge them" | tee -a $(6); break; \
 	  fi; \
 	  cat $$out/partners.txt >> $$pairs; \
+	  block=; \
+	  if [ "$(8)" = partners ] && [ $$(wc -l < $$out/markers.txt) -le $(HELD_BLOCK_MARKERS) ]; then block=$$out/markers.txt; fi; \
 	  if [ "$(8)" = partners ]; then \
 	    awk -F'\t' 'NR == FNR { now[$$0] = 1; next } { for (i = 1; i <= NF; i++) if ($$i in now) { for (j = 1; j <= NF; j++) print $$j; break } }' \
 	      $$out/nets.txt $$pairs | cat - $$out/nets.txt | sort -u > $$out/nets_union.txt; \
@@ -79,7 +95,7 @@ define held_fix
 	  fi; \
 	  cat $$out/markers.txt >> $$marks; cp $$marks $$out/markers_union.txt; \
 	  REROUTE_DATABASE=$(1) REROUTE_NETS_FILE=$$out/nets_union.txt REROUTE_BOXES=$$out/boxes.txt REROUTE_REPORT=$$out/drc.rpt \
-	    REROUTE_ONLY=$(7) REROUTE_BLOCK=$(if $(7),$$out/markers_union.txt) \
+	    REROUTE_ONLY=$(7) REROUTE_BLOCK=$(if $(7),$$out/markers_union.txt,$$block) \
 	    REROUTE_SETUP=$(4) $(5) flow/lib/held_reroute.tcl > $$out/reroute.log 2>&1 || { tail -20 $$out/reroute.log; exit 1; }; \
 	  grep '^held_reroute' $$out/reroute.log | sed "s/^/round $$round: /" | tee -a $(6); \
 	  nets=$$out/drc.routed; drc=$$out/drc.rpt; round=$$((round + 1)); \

@@ -25,6 +25,9 @@ close $channel
 # grown by REROUTE_BLOCK_MARGIN (um, 0.05 by default, against the kit's
 # corner spacing of 0.02 um), for each box in REROUTE_BLOCK (layer and box in
 # um, one a line). The obstructions go before the database is written.
+# REROUTE_BLOCK alone (without REROUTE_ONLY) puts the same obstructions in
+# a route that frees every marked net (the ECO's partners rule,
+# scripts/repair.mk).
 set only {}
 if {[info exists ::env(REROUTE_ONLY)] && $::env(REROUTE_ONLY) ne ""} {
   flow::require $::env(REROUTE_ONLY)
@@ -47,7 +50,7 @@ if {[info exists ::env(REROUTE_ONLY)] && $::env(REROUTE_ONLY) ne ""} {
   set names $only
 }
 set obstructions {}
-if {[llength $only] && [info exists ::env(REROUTE_BLOCK)] && $::env(REROUTE_BLOCK) ne ""} {
+if {[info exists ::env(REROUTE_BLOCK)] && $::env(REROUTE_BLOCK) ne ""} {
   flow::require $::env(REROUTE_BLOCK)
   set margin 0.05
   if {[info exists ::env(REROUTE_BLOCK_MARGIN)]} {
