@@ -314,5 +314,71 @@ content kept (3ee0745), so that it stays reachable:
   start from ``vlt``'s final database.
 
 One ``make signoff`` of commit 2fc8b86 from a fresh clone with an empty
-build folder began at 20:29 with the default thread counts. Its synthesized
-netlist has the first run's digest (sha256 94bf8775a2859481).
+build folder (/var/cache/vlt-rel12) began at 20:29 with the default thread
+counts, alone on the machine. This machine is faster than the last one:
+the detailed route took 45 minutes (20:43 to 21:28) on 12 threads.
+
+- The synthesized netlist, the floorplan and the global placement have the
+  first run's digests (sha256 94bf8775a2859481, 9b83804d56a28367,
+  48215c504259f39b).
+- ``vlt``'s held rounds repeated the first run's: 3, 4, 6 and 1 markers,
+  then the check passed in round 5 (functional repair); the shift repair's
+  check passed in round 1.
+- ``SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels`` (22:06), with the first run's figures (setup 0.024025
+  ns, hold 0.005021 ns, power 109.75 mW, wire length 457,772 um, cell area
+  6,240.8 um2), so ``--record`` had no row to renew.
+- ``make views check-views`` (2 threads): check_views.py passed (11 views,
+  655 pins alike in 6 views); the SDC views' check failed again,
+  ``func_SS: 655 ports, worst setup difference 1.047 ps``.
+- The ECO's functional stage, under the partners rule, did not converge:
+
+.. code-block:: text
+
+   round  1: 96 markers, 128 nets routed again
+   round  2: 44 markers,  90 nets
+   round  3: 26 markers,  53 nets
+   round  4: 17 markers,  46 nets
+   round  5: 21 markers,  47 nets
+   round  6:  7 markers,  28 nets
+   round  7:  9 markers,  17 nets
+   round  8:  5 markers,  12 nets
+   round  9: 10 markers,  14 nets
+   round 10:  2 markers,   7 nets
+   round 11:  7 markers,   9 nets
+   round 12:  2 markers,   7 nets
+   round 13:  6 markers (check only; "markers are left after 12 rounds")
+
+Some markers came back where an earlier round had left them:
+``_30146_`` and ``net3381`` at M2 67.703 49.500 um in rounds 4 and 10,
+``_13828_`` and ``_19085_`` at M3 67.770 49.001 um in rounds 9 and 11.
+The router routes a net again on the same tracks when nothing near it has
+changed, and it does not keep corner spacing or the end-of-line rules
+against the held wires, so the same marker comes back.
+
+A copy of the stage's database after round 9's route (/var/cache/vlt-tb,
+4 threads) was taken through the loop with an obstruction over each of the
+round's markers, grown by 0.05 um, in a route that frees both nets:
+
+.. code-block:: text
+
+   round 1: held_check: FOUND 2 markers and 0 router violations, 4 nets to route again
+   round 1: held_reroute: 2 obstructions over the markers
+   round 1: held_reroute: 4 nets routed again, 0 more near the markers, 0 violations, 82 s
+   round 2: held_check: PASS
+
+The run was stopped at 22:45, in the extraction after round 13's check,
+with ``vlt``'s ``--release`` under way, and commit b3e41a5 adds the
+obstructions to the ECO's rounds once a round finds at most 30 markers
+(scripts/repair.mk, ``HELD_BLOCK_MARKERS``). Obstructions over the 96
+markers of a first round had left the router's violations unresolved after
+25 minutes in the stage-only test above, so they wait until the markers
+are few.
+
+Third release run
+-----------------
+
+One ``make signoff`` of commit b3e41a5 (branch release-1.2, merged into
+main) from a fresh clone with an empty build folder
+(/var/cache/vlt-rel12c) began at 22:46 with the default thread counts,
+alone on the machine.

@@ -27,11 +27,12 @@ vlt`, and `--release` passed, but the same run's kit-update ECO stopped in
 held rounds that did not converge, so `vlt_eco` was not judged
 (runs/release-1.2.rst). Commit 630064d and the rest of branch release-1.2
 were never merged into main and are lost: the machine that held them was
-replaced. The branch is rebuilt at commit 2fc8b86 on release-1.2-base
-(71f7f13), merged into main with main's content kept, with the same flow
-for `vlt` and a new rule for the ECO's held rounds (the partners rule,
-scripts/repair.mk); a second release run of it is under way
-(runs/release-1.2.rst, Second release run). Release 1.3
+replaced. The branch is rebuilt on release-1.2-base (71f7f13) and merged into
+main with main's content kept, with the same flow for `vlt` and new rules
+for the ECO's held rounds (scripts/repair.mk). The second release run, at
+commit 2fc8b86, passed `vlt` again, but its ECO's rounds again left
+markers; the third, at commit b3e41a5, adds obstructions over the markers
+once they are few, and is under way (runs/release-1.2.rst). Release 1.3
 (the reserved VID by a metal-only ECO) has run as trials only
 (runs/meco-m2.rst). The figures below the release table are release 1.1's
 (run release-1.1-r2, commit 29320d4) unless a column names release 1.2.
@@ -290,7 +291,7 @@ build folder:
 
     git checkout b26fcc6 && make signoff    # release 1.0
     git checkout 29320d4 && make signoff    # release 1.1
-    git checkout 2fc8b86 && make signoff    # release 1.2 (branch release-1.2, merged into main)
+    git checkout b3e41a5 && make signoff    # release 1.2 (branch release-1.2, merged into main)
 
 A clone does not carry the tags `v1.0` and `v1.1`, which were set in the
 build clones, so the commits above are the record. Main's head holds
