@@ -6,7 +6,7 @@
 EXTRACT_LIBRARY := flow/lib/extract.tcl $(ROUTE_LIBRARY)
 REPAIR_LIBRARY := flow/lib/changed_route.tcl flow/lib/held_check.tcl flow/lib/held_reroute.tcl
 HELD_ROUNDS ?= 12
-HELD_BLOCK_MARKERS ?= 30
+HELD_BLOCK_MARKERS ?= 10
 # Which nets the held rounds of the flow's own stages may route again:
 # "all" (every net of every marker so far) or "stage" (only the nets that
 # the stage routed, with obstructions over the markers, as the metal-only
@@ -60,7 +60,16 @@ REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -th
 # obstructions, 4 nets were routed again, and the next check passed.
 # Obstructions over the 96 markers of a first round, in a route that could
 # move only the stage's own nets, left the router's violations unresolved
-# after 25 minutes, so they wait until the markers are few.
+# after 25 minutes, so they wait until the markers are few. In release
+# 1.2's third release run (at most 30 markers then), 26 obstructions in the
+# third round left 8 router violations, among them shorts between an
+# obstruction and a net that had to reach its pin there, and the rounds
+# after it swung between 24 and 26 markers. The obstructions therefore go
+# only over markers where the nets meet others, not over the router's own
+# violations, only in a round whose route left no violation, only once a
+# round finds at most 10 markers (the partners rule had reached 7 by the
+# sixth round of the second run), and never over a pin of a net routed
+# again (flow/lib/held_reroute.tcl).
 # Arguments: the database, written back in place; the file of routed nets
 # that the stage wrote; the stage's router report; the setup script; the
 # openroad command; the stage report; optionally the nets that may move;
@@ -86,7 +95,8 @@ define held_fix
 	  fi; \
 	  cat $$out/partners.txt >> $$pairs; \
 	  block=; \
-	  if [ "$(8)" = partners ] && [ $$(wc -l < $$out/markers.txt) -le $(HELD_BLOCK_MARKERS) ]; then block=$$out/markers.txt; fi; \
+	  if [ "$(8)" = partners ] && [ ! -s $$out/boxes.txt ] && [ $$(wc -l < $$out/meeting.txt) -le $(HELD_BLOCK_MARKERS) ]; then \
+	    block=$$out/meeting.txt; fi; \
 	  if [ "$(8)" = partners ]; then \
 	    awk -F'\t' 'NR == FNR { now[$$0] = 1; next } { for (i = 1; i <= NF; i++) if ($$i in now) { for (j = 1; j <= NF; j++) print $$j; break } }' \
 	      $$out/nets.txt $$pairs | cat - $$out/nets.txt | sort -u > $$out/nets_union.txt; \

@@ -38,7 +38,7 @@ set nets {}
 foreach name $names {
   lappend nets [flow::find_net $name]
 }
-file delete $out/nets.txt $out/boxes.txt $out/markers.txt $out/partners.txt
+file delete $out/nets.txt $out/boxes.txt $out/markers.txt $out/partners.txt $out/meeting.txt
 lassign [flow::meeting_markers $nets $out/check] windows markers meeting
 puts "held_check: [llength $nets] nets, [llength $windows] windows, [llength $markers] markers, [llength $meeting] where the nets meet others"
 # The violations that the last route reported, from its own report
@@ -81,6 +81,13 @@ if {[llength $meeting] || [llength $violations]} {
   # nets (flow/lib/held_reroute.tcl, REROUTE_BLOCK).
   set channel [open $out/markers.txt w]
   foreach marker [concat $violations $meeting] {
+    puts $channel "[lindex $marker 1] [lindex $marker 2]"
+  }
+  close $channel
+  # The markers where the nets meet others alone, without the router's
+  # violations (the ECO's obstructions, scripts/repair.mk).
+  set channel [open $out/meeting.txt w]
+  foreach marker $meeting {
     puts $channel "[lindex $marker 1] [lindex $marker 2]"
   }
   close $channel

@@ -58,6 +58,21 @@ if {[info exists ::env(REROUTE_BLOCK)] && $::env(REROUTE_BLOCK) ne ""} {
   }
   set dbu [$block getDbUnitsPerMicron]
   set tech [[ord::get_db] getTech]
+  # In a route that frees every marked net, no obstruction goes over a pin
+  # of a net routed again (its box on any layer, grown by the margin): in
+  # release 1.2's third release run, 26 obstructions left 8 router
+  # violations, shorts between an obstruction and a net that had to reach
+  # its pin there among them.
+  set pins {}
+  if {[llength $only] == 0} {
+    foreach name $names {
+      foreach iterm [[flow::find_net $name] getITerms] {
+        set box [$iterm getBBox]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set skipped 0
   set channel [open $::env(REROUTE_BLOCK)]
   foreach line [split [string trim [read $channel]] "\n"] {
     if {[string trim $line] eq ""} continue
@@ -68,12 +83,26 @@ if {[info exists ::env(REROUTE_BLOCK)] && $::env(REROUTE_BLOCK) ne ""} {
     if {$layer eq "NULL"} {
       utl::error FLW 177 "held_reroute: marker on $name, which the technology lacks"
     }
-    lappend obstructions [odb::dbObstruction_create $block $layer \
-      [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
-      [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+    set bx0 [expr {round(($x0 - $margin) * $dbu)}]
+    set by0 [expr {round(($y0 - $margin) * $dbu)}]
+    set bx1 [expr {round(($x1 + $margin) * $dbu)}]
+    set by1 [expr {round(($y1 + $margin) * $dbu)}]
+    set on_pin 0
+    foreach pin $pins {
+      lassign $pin px0 py0 px1 py1
+      if {$bx0 < $px1 && $px0 < $bx1 && $by0 < $py1 && $py0 < $by1} {
+        set on_pin 1
+        break
+      }
+    }
+    if {$on_pin} {
+      incr skipped
+      continue
+    }
+    lappend obstructions [odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1]
   }
   close $channel
-  puts "held_reroute: [llength $obstructions] obstructions over the markers"
+  puts "held_reroute: [llength $obstructions] obstructions over the markers, $skipped left out over pins of the nets routed again"
 }
 foreach name $names {
   set net [flow::find_net $name]
