@@ -382,3 +382,39 @@ One ``make signoff`` of commit b3e41a5 (branch release-1.2, merged into
 main) from a fresh clone with an empty build folder
 (/var/cache/vlt-rel12c) began at 22:46 with the default thread counts,
 alone on the machine.
+
+- Time by stage: synthesis and floorplan to 22:46, global placement to
+  22:50, detailed placement with the spares to 22:51, clock tree to 22:57,
+  global route to 23:00, detailed route (12 threads) to 23:43, repair and
+  held rounds to about 23:58, finish, reports, scan and reset simulations
+  and the formal check to about 00:07. ``vlt``'s sign-off then ran beside
+  the ECO and ended at 00:19.
+- ``vlt``'s held rounds repeated the first run's again (3, 4, 6, 1, then
+  PASS in round 5; the shift repair's check passed in round 1), and
+  ``SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt,
+  levels`` with the same figures (setup 0.024025 ns, hold 0.005021 ns,
+  power 109.75 mW, wire length 457,772 um, cell area 6,240.8 um2).
+- ``make views`` on it: check_views.py passed; the SDC views' check failed
+  in all four sessions as in the first run (func_SS and shift_SS setup
+  1.047 ps, func_FF and shift_FF hold 1.048 ps, against 1.0 ps).
+- The ECO's functional stage repeated the second run's first two rounds
+  (96 markers, then 44), and the obstructions made it worse:
+
+.. code-block:: text
+
+   round 3: 26 markers; 26 obstructions; 53 nets routed again, 8 router violations
+   round 4: 24 markers and 8 router violations (shorts between an obstruction
+            and a net at its pin, end-of-line); no obstructions (32 > 30);
+            63 nets and 41 near the violations routed again, 0 violations
+   round 5: 26 markers; 26 obstructions; 64 nets routed again, 17 router violations (726 s)
+   round 6: 27 markers and 17 router violations, 13 of them shorts on M2
+
+The obstructions were drawn over the router's violations as well as the
+markers, and over pins that the nets routed again had to reach. The run
+was stopped at 00:55, in round 6, since it could not reach sign-off with
+the router's violations left. ``vlt``'s ``--release`` was stopped with it.
+
+Commit a8fbc44 keeps the obstructions off the router's violations (only
+markers where nets meet others), off every round whose route left a
+violation, and off the pins of the nets routed again (their boxes on any
+layer), and it puts them in only once a round finds at most 10 markers.

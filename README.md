@@ -21,18 +21,16 @@ band. The power grid is drawn in runs/img/grid-g2.png.*
 ## Status
 
 Releases 1.0 and 1.1 are signed off at both levels. Release 1.2 (spare
-cells) is not released. Its first release run, one `make signoff` of commit
-630064d from a fresh clone and an empty build folder, ended `SIGNOFF PASS
-vlt`, and `--release` passed, but the same run's kit-update ECO stopped in
-held rounds that did not converge, so `vlt_eco` was not judged
-(runs/release-1.2.rst). Commit 630064d and the rest of branch release-1.2
-were never merged into main and are lost: the machine that held them was
-replaced. The branch is rebuilt on release-1.2-base (71f7f13) and merged into
-main with main's content kept, with the same flow for `vlt` and new rules
-for the ECO's held rounds (scripts/repair.mk). The second release run, at
-commit 2fc8b86, passed `vlt` again, but its ECO's rounds again left
-markers; the third, at commit b3e41a5, adds obstructions over the markers
-once they are few, and is under way (runs/release-1.2.rst). Release 1.3
+cells) is not released: three release runs, each one `make signoff` from a
+fresh clone and an empty build folder, ended `SIGNOFF PASS vlt` with the
+same figures, but in none did the kit-update ECO's held rounds clear their
+markers, so `vlt_eco` was never judged (runs/release-1.2.rst). The first
+run's commit, 630064d, and the rest of branch release-1.2 were never merged
+into main and are lost with the machine that held them. The branch is
+rebuilt on release-1.2-base (71f7f13) and merged into main with main's
+content kept, with the same flow for `vlt`; commit a8fbc44, the next
+release candidate, holds the ECO's latest held-round rule, which has not
+yet run on a whole stage. Release 1.3
 (the reserved VID by a metal-only ECO) has run as trials only
 (runs/meco-m2.rst). The figures below the release table are release 1.1's
 (run release-1.1-r2, commit 29320d4) unless a column names release 1.2.
@@ -44,8 +42,8 @@ Release 1.1's own clock tree targets were missed.
 | 1.0 | b26fcc6 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release-eco (`--release` and `make signoff` at b26fcc6) | Kit-update ECO: banned cells removed, 10% more wire capacitance on M1 to M7 |
 | 1.1 | 29320d4 | `vlt` | `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | release-1.1-r2 (`make signoff` and `--release`) | Release 1.0's databases built by one `make signoff` at one commit. SDC views written out and read without the sign-off command's sdc.tcl, clock report measured as sign-off measures, worst paths in the run records. Clock tree targets missed (below) |
 | 1.1 | 29320d4 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release-1.1-r2 (`make signoff` and `--release`) | As `vlt` |
-| 1.2 | 630064d (lost) | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels` | release-1.2, first release run (`make signoff` of branch release-1.2) | Spare cells (57 groups), the bench's power-up fault mended, held rounds that check each routed wire; RTL as release 1.1 |
-| 1.2 | 630064d (lost) | `vlt_eco` | not judged: the release run's ECO stopped in its held rounds, which did not converge (15 markers after six rounds) | release-1.2 | As `vlt`; release 1.2 is not released until `vlt_eco` passes from one `make signoff` |
+| 1.2 | 630064d (lost), 2fc8b86, b3e41a5 | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels` in each | release-1.2, first, second and third release runs (`make signoff` of branch release-1.2) | Spare cells (57 groups), the bench's power-up fault mended, held rounds that check each routed wire; RTL as release 1.1 |
+| 1.2 | 630064d (lost), 2fc8b86, b3e41a5 | `vlt_eco` | not judged: in each run the ECO's held rounds did not converge | release-1.2 | As `vlt`; release 1.2 is not released until `vlt_eco` passes from one `make signoff` |
 | 1.3 | - | `vlt_meco` | trial m2 only: `SIGNOFF FAIL vlt_meco: 26 passed; failed: routing, drc, record`, on its start's own five markers | meco-m2 | Not released. Frames with the reserved VID 0xFFF dropped by a metal-only ECO |
 
 Release 1.1 against release 1.2 (sign-off's figures; runs release-1.1-r2
@@ -122,19 +120,15 @@ Notes on the figures:
 
 ### Open items
 
-- Release 1.2 is not released. Its release run (commit 630064d) passed
-  `vlt` and its `--release`, but the ECO's functional held rounds, which
-  route again every net marked so far, went 96, 44, 25, 15, 27, 15 markers,
-  and the run was stopped before `vlt_eco`'s sign-off
-  (runs/release-1.2.rst). The trial (run release-1.2-s1) had failed on six
-  corner-spacing markers and the record (runs/release-1.2-s1.rst).
-  `HELD_MOVE=stage` (route again only the stage's own nets, obstructions
-  over the markers) cleared the metal-only ECO's markers in trial m2 but is
-  not yet tried on the flow's stages; a test from the release run's
-  7_1_swap database (/var/cache/vlt-e2) reproduced round 1's 96 markers,
-  then its first stage-only route was still clearing 27 router violations
-  after more than 25 minutes, and it was stopped unfinished. Release 1.2 then needs a new commit and one more
-  `make signoff`.
+- Release 1.2 is not released. Three release runs passed `vlt`; the
+  ECO's functional held rounds did not converge under any of the three
+  rules tried: every net marked so far (630064d: 96, 44, 25, 15, 27, 15
+  markers), this round's nets and their earlier partners (2fc8b86: 6
+  markers left after 12 rounds), and that with obstructions over up to 30
+  markers (b3e41a5: the obstructions left router violations at pins). The
+  rule of candidate a8fbc44 (obstructions at most 10, off pins and router
+  violations) is the next to run, and release 1.2 needs one more `make
+  signoff` at it (runs/release-1.2.rst).
 - The SDC views of release 1.2's `vlt` fail their own check: the one
   reference register lies 1.047 ps from the flow's references, against a
   bar of 1.0 ps, over all four sessions (runs/release-1.2.rst, Release steps
@@ -143,17 +137,18 @@ Notes on the figures:
   after the tree: 54.6 ps at TT (sign-off passes, limit 60 ps) and 65.4 ps
   at SS, over release 1.1's own 60 ps target; the trees' means lie 16.3 ps
   apart at SS against that target's 15 ps (runs/release-1.2.rst).
-- Release 1.3: eco/base_cells.sha256 (the digest of release 1.2's cells)
-  and `MECO_BASE_COMMIT` wait for release 1.2's commit, so `make meco`
-  stops before the patch until then. The `vlt_meco` rows of
+- Release 1.3: `MECO_BASE_COMMIT` names release 1.2's candidate a8fbc44,
+  and eco/base_cells.sha256 (the digest of release 1.2's cells) waits for
+  its signed-off run, so `make meco` stops before the patch until then. The `vlt_meco` rows of
   runs/signoff.csv come from trial m2, whose base is not release 1.2's.
 - Main's head holds release 1.3's RTL (the reserved VID rule), so its
   `make signoff` is not release 1.2; release 1.2's flow is branch
   release-1.2. The metal-only ECO was tried on run release-1.2-s1's routed
   database only (equivalence, structure and frozen checks passed);
   `vlt_meco` has not been signed off.
-- `.ci/run` passed at commit b80526b on a fresh clone with an empty HOME
-  (`ci: 12 passed, 0 failed`, beside a 12-thread test), and at 6e42f45.
+- `.ci/run` passed at commit c1a4f35 on a fresh clone with an empty HOME
+  (`ci: 12 passed, 0 failed`, beside the third release run's route), and
+  at d6de3c3, b80526b and 6e42f45.
 
 - No `make signoff` of main has run on its present default flow, which is
   release 1.1's by reading only (runs/history.rst, Main after release 1.1).
@@ -177,8 +172,9 @@ Notes on the figures:
 - The bench judged the AXI readies one csr edge after time zero, before the
   csr synchronizer had cleared the slave, and failed 12 of 1,000 random
   gate-level starts on release 1.1's final netlist. It is mended at commit
-  ffbbc46; sign-off's own gate-level runs of the mended bench wait for
-  release 1.2's run (runs/release-1.2.rst, Bench fault).
+  ffbbc46, and sign-off's gate-level runs of the mended bench passed on
+  `vlt` in all three release runs of release 1.2; signoff/pending holds no
+  bench fault (runs/release-1.2.rst, Bench fault).
 - Latest-leaf-first stitching (`SCAN_BY_LATENCY=1`) failed sign-off of
   `vlt` in run release-1.2-c1 with a hold miss of 2.9 ps at a macro write
   enable, two scan-input markers and 3.8% more wire. The causes were not
@@ -291,7 +287,7 @@ build folder:
 
     git checkout b26fcc6 && make signoff    # release 1.0
     git checkout 29320d4 && make signoff    # release 1.1
-    git checkout b3e41a5 && make signoff    # release 1.2 (branch release-1.2, merged into main)
+    git checkout a8fbc44 && make signoff    # release 1.2's candidate (branch release-1.2, merged into main); not yet signed off
 
 A clone does not carry the tags `v1.0` and `v1.1`, which were set in the
 build clones, so the commits above are the record. Main's head holds
