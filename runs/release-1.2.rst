@@ -417,4 +417,36 @@ the router's violations left. ``vlt``'s ``--release`` was stopped with it.
 Commit a8fbc44 keeps the obstructions off the router's violations (only
 markers where nets meet others), off every round whose route left a
 violation, and off the pins of the nets routed again (their boxes on any
-layer), and it puts them in only once a round finds at most 10 markers.
+layer), and it put them in only once a round found at most 10 markers.
+
+Test of that rule on the third run's stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The stage's database after round 4's route (26 markers, no router
+violation; /var/cache/vlt-tb/c4.odb) was taken through the loop of
+scripts/repair.mk at commit a8fbc44 with up to 30 markers allowed for the
+obstructions, the partners rule, 12 threads, alone on the machine (00:55
+to 01:10):
+
+.. code-block:: text
+
+   round 1: held_check: FOUND 26 markers and 0 router violations, 43 nets to route again
+   round 1: held_reroute: 9 obstructions over the markers, 17 left out over pins of the nets routed again
+   round 1: held_reroute: 43 nets routed again, 0 more near the markers, 0 violations, 157 s
+   round 2: held_check: FOUND 13 markers and 0 router violations, 21 nets to route again
+   round 3: held_check: FOUND 10 markers and 0 router violations, 12 nets to route again
+   round 3: held_reroute: 1 obstructions over the markers, 9 left out over pins of the nets routed again
+   round 4: held_check: FOUND 3 markers and 0 router violations, 5 nets to route again
+   round 5: held_check: FOUND 3 markers and 0 router violations, 6 nets to route again
+   round 5: held_reroute: 1 obstructions over the markers, 2 left out over pins of the nets routed again
+   round 6: held_check: PASS
+
+Most markers lie over a pin of a net routed again, which is where the
+third run's obstructions had made shorts. Commit 40963d8, release 1.2's
+candidate, sets the bound back to 30 markers with these exclusions. The
+test started from a state that the third run's own obstructions had
+shaped, so it shows that the rule adds no router violation and clears
+markers there, not that a whole stage converges from its first round;
+that is for the next release run. In a run at 40963d8 the first two
+rounds equal the runs above (96 and 44 markers), and the third round's 26
+markers take the obstructions.

@@ -6,7 +6,7 @@
 EXTRACT_LIBRARY := flow/lib/extract.tcl $(ROUTE_LIBRARY)
 REPAIR_LIBRARY := flow/lib/changed_route.tcl flow/lib/held_check.tcl flow/lib/held_reroute.tcl
 HELD_ROUNDS ?= 12
-HELD_BLOCK_MARKERS ?= 10
+HELD_BLOCK_MARKERS ?= 30
 # Which nets the held rounds of the flow's own stages may route again:
 # "all" (every net of every marker so far) or "stage" (only the nets that
 # the stage routed, with obstructions over the markers, as the metal-only
@@ -67,9 +67,12 @@ REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -th
 # after it swung between 24 and 26 markers. The obstructions therefore go
 # only over markers where the nets meet others, not over the router's own
 # violations, only in a round whose route left no violation, only once a
-# round finds at most 10 markers (the partners rule had reached 7 by the
-# sixth round of the second run), and never over a pin of a net routed
-# again (flow/lib/held_reroute.tcl).
+# round finds at most 30 markers, and never over a pin of a net routed
+# again (flow/lib/held_reroute.tcl). On a copy of the third run's stage
+# after its fourth round (26 markers, no router violation), at 12 threads,
+# this rule went 26, 13, 10, 3 and 3 markers with no router violation (9,
+# 1, 1 and 1 obstructions, the others left out over pins), and the sixth
+# check passed.
 # Arguments: the database, written back in place; the file of routed nets
 # that the stage wrote; the stage's router report; the setup script; the
 # openroad command; the stage report; optionally the nets that may move;

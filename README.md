@@ -28,8 +28,9 @@ markers, so `vlt_eco` was never judged (runs/release-1.2.rst). The first
 run's commit, 630064d, and the rest of branch release-1.2 were never merged
 into main and are lost with the machine that held them. The branch is
 rebuilt on release-1.2-base (71f7f13) and merged into main with main's
-content kept, with the same flow for `vlt`; commit a8fbc44, the next
-release candidate, holds the ECO's latest held-round rule, which has not
+content kept, with the same flow for `vlt`; commit 40963d8, the next
+release candidate, holds the ECO's latest held-round rule, which cleared a
+copy of the third run's stage from 26 markers in five rounds but has not
 yet run on a whole stage. Release 1.3
 (the reserved VID by a metal-only ECO) has run as trials only
 (runs/meco-m2.rst). The figures below the release table are release 1.1's
@@ -126,9 +127,10 @@ Notes on the figures:
   markers), this round's nets and their earlier partners (2fc8b86: 6
   markers left after 12 rounds), and that with obstructions over up to 30
   markers (b3e41a5: the obstructions left router violations at pins). The
-  rule of candidate a8fbc44 (obstructions at most 10, off pins and router
-  violations) is the next to run, and release 1.2 needs one more `make
-  signoff` at it (runs/release-1.2.rst).
+  rule of candidate 40963d8 (obstructions over up to 30 markers, kept off
+  pins and router violations) cleared a copy of the third run's stage from
+  26 markers in five rounds, and release 1.2 needs one more `make signoff`
+  at it (runs/release-1.2.rst).
 - The SDC views of release 1.2's `vlt` fail their own check: the one
   reference register lies 1.047 ps from the flow's references, against a
   bar of 1.0 ps, over all four sessions (runs/release-1.2.rst, Release steps
@@ -137,7 +139,7 @@ Notes on the figures:
   after the tree: 54.6 ps at TT (sign-off passes, limit 60 ps) and 65.4 ps
   at SS, over release 1.1's own 60 ps target; the trees' means lie 16.3 ps
   apart at SS against that target's 15 ps (runs/release-1.2.rst).
-- Release 1.3: `MECO_BASE_COMMIT` names release 1.2's candidate a8fbc44,
+- Release 1.3: `MECO_BASE_COMMIT` names release 1.2's candidate 40963d8,
   and eco/base_cells.sha256 (the digest of release 1.2's cells) waits for
   its signed-off run, so `make meco` stops before the patch until then. The `vlt_meco` rows of
   runs/signoff.csv come from trial m2, whose base is not release 1.2's.
@@ -287,7 +289,7 @@ build folder:
 
     git checkout b26fcc6 && make signoff    # release 1.0
     git checkout 29320d4 && make signoff    # release 1.1
-    git checkout a8fbc44 && make signoff    # release 1.2's candidate (branch release-1.2, merged into main); not yet signed off
+    git checkout 40963d8 && make signoff    # release 1.2's candidate (branch release-1.2, merged into main); not yet signed off
 
 A clone does not carry the tags `v1.0` and `v1.1`, which were set in the
 build clones, so the commits above are the record. Main's head holds
