@@ -450,3 +450,30 @@ markers there, not that a whole stage converges from its first round;
 that is for the next release run. In a run at 40963d8 the first two
 rounds equal the runs above (96 and 44 markers), and the third round's 26
 markers take the obstructions.
+
+Test of candidate 40963d8 from the stage's start
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From the third run's 7_1_swap database, the ECO's functional repair
+(flow/eco/repair.tcl) and then the held rounds of commit 40963d8 (partners
+rule, obstructions over up to 30 markers kept off pins and router
+violations, 12 threads, /var/cache/vlt-rel12c/main/build/vlt_eco_t),
+begun at 01:12 and still running when this session's work was landed:
+
+.. code-block:: text
+
+   round 1: held_check: FOUND 96 markers and 0 router violations, 128 nets to route again
+   round 1: held_reroute: 128 nets routed again, 0 more near the markers, 0 violations, 299 s
+   round 2: held_check: FOUND 44 markers and 0 router violations, 62 nets to route again
+   round 2: held_reroute: 90 nets routed again, 0 more near the markers, 0 violations, 272 s
+   round 3: held_check: FOUND 26 markers and 0 router violations, 34 nets to route again
+   round 3: held_reroute: 7 obstructions over the markers, 19 left out over pins of the nets routed again
+   round 3: held_reroute: 53 nets routed again, 0 more near the markers, 0 violations, 184 s
+   round 4: held_check: FOUND 17 markers and 0 router violations, 26 nets to route again
+
+The obstructions now leave no router violation, but round 4 found as many
+markers as the partners rule alone did (17), so whether the stage
+converges within 12 rounds is not known. If it does not, the next step
+to consider is a full detailed route of the ECO's database once the held
+rounds end with markers left (about 45 minutes on this machine, with every
+wire free to move). That was not tried.

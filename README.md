@@ -129,8 +129,9 @@ Notes on the figures:
   markers (b3e41a5: the obstructions left router violations at pins). The
   rule of candidate 40963d8 (obstructions over up to 30 markers, kept off
   pins and router violations) cleared a copy of the third run's stage from
-  26 markers in five rounds, and release 1.2 needs one more `make signoff`
-  at it (runs/release-1.2.rst).
+  26 markers in five rounds; from the stage's start it went 96, 44, 26, 17
+  markers, with no router violation, in a test that was still running at
+  landing. Release 1.2 needs one more `make signoff` (runs/release-1.2.rst).
 - The SDC views of release 1.2's `vlt` fail their own check: the one
   reference register lies 1.047 ps from the flow's references, against a
   bar of 1.0 ps, over all four sessions (runs/release-1.2.rst, Release steps
@@ -148,9 +149,9 @@ Notes on the figures:
   release-1.2. The metal-only ECO was tried on run release-1.2-s1's routed
   database only (equivalence, structure and frozen checks passed);
   `vlt_meco` has not been signed off.
-- `.ci/run` passed at commit c1a4f35 on a fresh clone with an empty HOME
-  (`ci: 12 passed, 0 failed`, beside the third release run's route), and
-  at d6de3c3, b80526b and 6e42f45.
+- `.ci/run` passed at commit f0a0636 on a fresh clone with an empty HOME
+  (`ci: 12 passed, 0 failed`, beside a held-round test), and at c1a4f35,
+  d6de3c3, b80526b and 6e42f45.
 
 - No `make signoff` of main has run on its present default flow, which is
   release 1.1's by reading only (runs/history.rst, Main after release 1.1).
