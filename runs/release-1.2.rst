@@ -458,7 +458,8 @@ From the third run's 7_1_swap database, the ECO's functional repair
 (flow/eco/repair.tcl) and then the held rounds of commit 40963d8 (partners
 rule, obstructions over up to 30 markers kept off pins and router
 violations, 12 threads, /var/cache/vlt-rel12c/main/build/vlt_eco_t),
-begun at 01:12 and still running when this session's work was landed:
+begun at 01:12 and stopped at 01:41 after round 5's check, before this
+session's work was landed:
 
 .. code-block:: text
 
@@ -470,10 +471,13 @@ begun at 01:12 and still running when this session's work was landed:
    round 3: held_reroute: 7 obstructions over the markers, 19 left out over pins of the nets routed again
    round 3: held_reroute: 53 nets routed again, 0 more near the markers, 0 violations, 184 s
    round 4: held_check: FOUND 17 markers and 0 router violations, 26 nets to route again
+   round 4: held_reroute: 48 nets routed again, 0 more near the markers, 0 violations, 135 s
+   round 5: held_check: FOUND 20 markers and 0 router violations, 26 nets to route again
 
-The obstructions now leave no router violation, but round 4 found as many
-markers as the partners rule alone did (17), so whether the stage
-converges within 12 rounds is not known. If it does not, the next step
+The obstructions now leave no router violation, but rounds 4 and 5 found
+about as many markers as the partners rule alone did (17 and 21), so the
+rule is not shown to converge from the stage's start, and a release run at
+40963d8 may end with markers left as the runs above did. If it does not, the next step
 to consider is a full detailed route of the ECO's database once the held
 rounds end with markers left (about 45 minutes on this machine, with every
 wire free to move). That was not tried.

@@ -129,9 +129,9 @@ Notes on the figures:
   markers (b3e41a5: the obstructions left router violations at pins). The
   rule of candidate 40963d8 (obstructions over up to 30 markers, kept off
   pins and router violations) cleared a copy of the third run's stage from
-  26 markers in five rounds; from the stage's start it went 96, 44, 26, 17
-  markers, with no router violation, in a test that was still running at
-  landing. Release 1.2 needs one more `make signoff` (runs/release-1.2.rst).
+  26 markers in five rounds; from the stage's start it went 96, 44, 26, 17, 20
+  markers with no router violation before the test was stopped, so its
+  convergence is not shown. Release 1.2 needs one more `make signoff` (runs/release-1.2.rst).
 - The SDC views of release 1.2's `vlt` fail their own check: the one
   reference register lies 1.047 ps from the flow's references, against a
   bar of 1.0 ps, over all four sessions (runs/release-1.2.rst, Release steps
