@@ -19,7 +19,7 @@ ECO_ROUTE_OPENROAD = $(ECO_ENV) NUM_THREADS=$(ECO_ROUTE_THREADS) openroad -no_in
 .PRECIOUS: $(ECO_STAMPS)/extract_% $(ECO_BUILD)/%.spef
 
 # Which nets each held round of the ECO routes again (scripts/repair.mk).
-ECO_HELD_GROW ?= partners
+ECO_HELD_GROW ?= movers
 
 # SWAP
 # Every banned instance takes an allowed cell of the same function.

@@ -4,7 +4,7 @@
 # round ends with an incremental route, and the next one reads a new
 # extraction. The repaired database is then timed in both modes.
 EXTRACT_LIBRARY := flow/lib/extract.tcl $(ROUTE_LIBRARY)
-REPAIR_LIBRARY := flow/lib/changed_route.tcl flow/lib/held_check.tcl flow/lib/held_reroute.tcl
+REPAIR_LIBRARY := flow/lib/changed_route.tcl flow/lib/held_check.tcl flow/lib/held_reroute.tcl scripts/held_movers.py
 HELD_ROUNDS ?= 12
 HELD_BLOCK_MARKERS ?= 30
 # Which nets the held rounds of the flow's own stages may route again:
@@ -73,14 +73,40 @@ REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -th
 # this rule went 26, 13, 10, 3 and 3 markers with no router violation (9,
 # 1, 1 and 1 obstructions, the others left out over pins), and the sixth
 # check passed.
+# From the stage's start that rule went 96, 44, 26, 17 and 20 markers, as
+# the partners rule alone did, with 19 of round 3's 26 markers left out
+# over pins, most of them on M3 and M4 over cells' M1 pins. A pin now
+# keeps obstructions off only on its own layers and the one above, where
+# its access via lands (flow/lib/held_reroute.tcl). On a copy of that
+# test's stage after its fourth round (20 markers), this went 20, 9, 5, 3
+# and 2 markers with no router violation (18, 6, 2, 2 obstructions).
+# A plain detailed route of the whole database (every net free, 2
+# iterations, 25 minutes) is no way out: it changed no wire, and its own
+# check saw only 2 of those 20 markers, among 961 spacing reports on the
+# clock nets' non-default rule (runs/release-1.2.rst).
+# In that copy's later rounds the markers moved about (2, 10, 4, 4): each
+# marker's nets were all routed again, the held partner too, and about
+# every second net routed again met a held wire somewhere new. The ECO's
+# stages therefore take the movers rule (an eighth argument, "movers",
+# scripts/held_movers.py): each marker routes again only its nets that
+# the last route routed, the other net keeping its wire, unless the same
+# nets met in an earlier round of the stage, which then all move. Once a
+# round finds at most HELD_BLOCK_MARKERS markers, the obstructions go over
+# every marker found in such rounds of the stage, not only this round's,
+# so that no net comes back to a place that an earlier round cleared. A
+# round with router violations routes again all the nets of its markers,
+# as the partners rule does, without obstructions. On the stage's first
+# rounds of the test above, this rule routes 44 nets again for round 1's
+# 96 markers, where the partners rule routed 128.
 # Arguments: the database, written back in place; the file of routed nets
 # that the stage wrote; the stage's router report; the setup script; the
 # openroad command; the stage report; optionally the nets that may move;
-# optionally "partners".
+# optionally "partners" or "movers".
 define held_fix
 	@nets=$(2); drc=$(3); round=1; union=$(basename $(1))_held_union.txt; : > $$union; \
 	marks=$(basename $(1))_held_markers.txt; : > $$marks; \
 	pairs=$(basename $(1))_held_partners.txt; : > $$pairs; \
+	seen=$(basename $(1))_held_meeting.txt; : > $$seen; \
 	while [ -s "$$nets" ]; do \
 	  out=$(basename $(1))_held_$$round; rm -rf $$out; mkdir -p $$out; \
 	  CHECK_DATABASE=$(1) CHECK_NETS_FILE=$$nets CHECK_DRC=$$drc CHECK_OUT=$$out CHECK_SETUP=$(4) \
@@ -96,11 +122,16 @@ define held_fix
 	    fi; \
 	    echo "held_fix: markers are left after $(HELD_ROUNDS) rounds; sign-off's routing and DRC checks judge them" | tee -a $(6); break; \
 	  fi; \
-	  cat $$out/partners.txt >> $$pairs; \
 	  block=; \
 	  if [ "$(8)" = partners ] && [ ! -s $$out/boxes.txt ] && [ $$(wc -l < $$out/meeting.txt) -le $(HELD_BLOCK_MARKERS) ]; then \
 	    block=$$out/meeting.txt; fi; \
-	  if [ "$(8)" = partners ]; then \
+	  if [ "$(8)" = movers ] && [ ! -s $$out/boxes.txt ] && [ $$(wc -l < $$out/meeting.txt) -le $(HELD_BLOCK_MARKERS) ]; then \
+	    cat $$out/meeting.txt >> $$seen; block=$$seen; fi; \
+	  if [ "$(8)" = movers ] && [ ! -s $$out/boxes.txt ]; then \
+	    $(PYTHON) scripts/held_movers.py $$nets $$pairs $$out/partners.txt > $$out/nets_union.txt || exit 1; \
+	    cat $$out/partners.txt >> $$pairs; \
+	  elif [ "$(8)" = partners ] || [ "$(8)" = movers ]; then \
+	    cat $$out/partners.txt >> $$pairs; \
 	    awk -F'\t' 'NR == FNR { now[$$0] = 1; next } { for (i = 1; i <= NF; i++) if ($$i in now) { for (j = 1; j <= NF; j++) print $$j; break } }' \
 	      $$out/nets.txt $$pairs | cat - $$out/nets.txt | sort -u > $$out/nets_union.txt; \
 	  else \

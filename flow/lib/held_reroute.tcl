@@ -63,12 +63,29 @@ if {[info exists ::env(REROUTE_BLOCK)] && $::env(REROUTE_BLOCK) ne ""} {
   # release 1.2's third release run, 26 obstructions left 8 router
   # violations, shorts between an obstruction and a net that had to reach
   # its pin there among them.
+  # A pin counts on its own layers and the routing layer above them,
+  # where the router lands its access via: a marker on a higher layer
+  # over a pin is obstructed, since the net can reach the pin through a
+  # via beside it. In the test of candidate 40963d8 from the ECO's stage
+  # start, 19 of round 3's 26 markers were left out over pins, most of
+  # them on M3 and M4 over cells' M1 pins, and the same markers came back
+  # (runs/release-1.2.rst).
   set pins {}
   if {[llength $only] == 0} {
     foreach name $names {
       foreach iterm [[flow::find_net $name] getITerms] {
+        # The pin's box (all its shapes) and its highest routing layer.
+        set pin_level 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            set pin_layer [$geometry getTechLayer]
+            if {$pin_layer ne "NULL" && [$pin_layer getType] eq "ROUTING"} {
+              set pin_level [expr {max($pin_level, [$pin_layer getRoutingLevel])}]
+            }
+          }
+        }
         set box [$iterm getBBox]
-        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pin_level]
       }
     }
   }
@@ -88,9 +105,10 @@ if {[info exists ::env(REROUTE_BLOCK)] && $::env(REROUTE_BLOCK) ne ""} {
     set bx1 [expr {round(($x1 + $margin) * $dbu)}]
     set by1 [expr {round(($y1 + $margin) * $dbu)}]
     set on_pin 0
+    set level [$layer getRoutingLevel]
     foreach pin $pins {
-      lassign $pin px0 py0 px1 py1
-      if {$bx0 < $px1 && $px0 < $bx1 && $by0 < $py1 && $py0 < $by1} {
+      lassign $pin px0 py0 px1 py1 pin_level
+      if {$level <= $pin_level + 1 && $bx0 < $px1 && $px0 < $bx1 && $by0 < $py1 && $py0 < $by1} {
         set on_pin 1
         break
       }
