@@ -481,3 +481,87 @@ rule is not shown to converge from the stage's start, and a release run at
 to consider is a full detailed route of the ECO's database once the held
 rounds end with markers left (about 45 minutes on this machine, with every
 wire free to move). That was not tried.
+
+A plain detailed route of the ECO's database (test)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The fallback named above was tried on the stage's database at the end of
+that test (after round 4's route, 20 markers where nets meet others, no
+router violation; /var/cache/vlt-plain, 12 threads, alone): one
+``detailed_route`` in a session of its own, every net free and routed,
+``-droute_end_iter 1`` (iterations 0 and 1), 02:49 to 03:15.
+
+- It took 1,527 s, and it changed no wire: each net's shapes were compared
+  before and after (41,847 nets, the same length and shapes).
+- Its own report held 969 violations, the same after both iterations: 961
+  ``Metal Spacing`` on M1 to M6, 929 of them naming a clock net (the
+  tree's non-default spacing against the supply rails and neighbours,
+  which sign-off does not apply and which passed there), and 8 end-of-line
+  reports at the two markers ``net5665`` / ``clknet_0_u_etype.g_entry[10]``
+  and ``net2655`` / ``u_xlate.u_way3.read_data[17]``. The router's report
+  named none of the other 18 markers, all of them corner spacing.
+- A first try with 20 iterations was stopped in iteration 2, since each
+  iteration took 12 to 13 minutes over the same 969 reports.
+
+So a plain route does not clear what the held rounds leave: the router
+keeps the wires it reads, and its own check does not see the corner
+spacing that the check (``check_drc``, flow/lib/held_check.tcl) finds.
+
+The two end-of-line markers lie where a net routed again lands a via on
+the same M4 track as a held via stack at a clock buffer's output
+(``clkbuf_0_u_etype.g_entry[10]``, BUFx12) and as a macro's read-data pin.
+Both are over a cell's M1 pin, so the candidate's rule had left them
+without an obstruction.
+
+Test of the pin layer rule
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Held_reroute now keeps an obstruction off a pin only on the pin's own
+routing layers and the layer above them, where the router lands its
+access via; over an M1 pin, markers on M3 and above are obstructed. The
+loop of scripts/repair.mk (partners rule, obstructions over up to 30 of
+this round's markers, 12 threads, /var/cache/vlt-t5) ran on a copy of the
+from-start test's database after round 4, checking first around the 303
+nets that the stage had routed so far (03:17 to 03:36):
+
+.. code-block:: text
+
+   round 1: FOUND 20 markers, 0 router violations; 18 obstructions, 2 left out over pins; 26 nets routed again, 0 violations
+   round 2: FOUND  9 markers; 6 obstructions, 3 left out; 24 nets, 0 violations
+   round 3: FOUND  5 markers; 2 obstructions, 3 left out; 10 nets
+   round 4: FOUND  3 markers; 2 obstructions, 1 left out; 9 nets
+   round 5: FOUND  2 markers; 1 obstruction, 1 left out; 7 nets
+   round 6: FOUND 10 markers; 6 obstructions, 4 left out; 11 nets
+   round 7: FOUND  4 markers; 3 obstructions, 1 left out; 11 nets
+   round 8: FOUND  4 markers (stopped)
+
+No obstruction made a router violation, but the markers moved about
+instead of ending. From round 5 on they lay in the read-data pins of the
+north macro banks (y 92 to 94 um): each marker routed again both its nets,
+the held partner too (most of them a macro's read-data net), and about
+every second net routed again met a held wire somewhere new. One marker
+came back where round 2 had found it (``net5660`` and
+``u_xlate.u_way3.read_data[13]`` on M3 at 64.818 92.203 um), since the
+obstruction lasted only for its own round.
+
+The movers rule
+^^^^^^^^^^^^^^^
+
+Commit 8865c4e (branch release-1.2, and main at 0468fbd) gives the ECO's
+stages the movers rule (scripts/held_movers.py, scripts/repair.mk):
+
+- each marker routes again only its nets that the last route routed; the
+  other net keeps its wire, unless the same nets met in an earlier round
+  of the stage, which then all move;
+- once a round finds at most 30 markers and its route left no router
+  violation, the obstructions go over every marker found in such rounds
+  of the stage, not only this round's;
+- a round with router violations routes again every net of its markers,
+  and the nets near the violations, without obstructions, as before;
+- obstructions keep the pin layer rule above.
+
+On the files of the from-start test, the rule would route 44 nets again
+for round 1's 96 markers (the partners rule routed 128), and 26, 14, 12
+and 12 in rounds 2 to 5 against 90, 53, 48 and 47. held_movers.py was seen
+to fail on a marker that names none of the routed nets. The rule was not
+run on a database before the fourth release run.
