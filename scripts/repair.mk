@@ -5,7 +5,7 @@
 # extraction. The repaired database is then timed in both modes.
 EXTRACT_LIBRARY := flow/lib/extract.tcl $(ROUTE_LIBRARY)
 REPAIR_LIBRARY := flow/lib/changed_route.tcl flow/lib/held_check.tcl flow/lib/held_reroute.tcl scripts/held_movers.py
-HELD_ROUNDS ?= 12
+HELD_ROUNDS ?= 20
 HELD_BLOCK_MARKERS ?= 30
 # Which nets the held rounds of the flow's own stages may route again:
 # "all" (every net of every marker so far) or "stage" (only the nets that
@@ -98,6 +98,14 @@ REPAIR_OPENROAD := NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -th
 # as the partners rule does, without obstructions. On the stage's first
 # rounds of the test above, this rule routes 44 nets again for round 1's
 # 96 markers, where the partners rule routed 128.
+# In release 1.2's fourth release run (commit 8865c4e) the functional
+# stage went 96, 93, 39, 45, 21, 10, 5, 1, 1, 1, 1, 1 markers and ended
+# with one: net5482 swung between net5259 and _18584_ on M2 over a pin,
+# where no obstruction goes, each pair routed alone. A pair that met
+# before now moves with every net that either of them met in an earlier
+# round; on a copy of that stage's end, the marker cleared in three rounds
+# (runs/release-1.2.rst). The rounds' count is 20 (was 12): the late
+# rounds route a few nets, about a minute each.
 # Arguments: the database, written back in place; the file of routed nets
 # that the stage wrote; the stage's router report; the setup script; the
 # openroad command; the stage report; optionally the nets that may move;
