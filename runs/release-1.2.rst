@@ -565,3 +565,96 @@ for round 1's 96 markers (the partners rule routed 128), and 26, 14, 12
 and 12 in rounds 2 to 5 against 90, 53, 48 and 47. held_movers.py was seen
 to fail on a marker that names none of the routed nets. The rule was not
 run on a database before the fourth release run.
+
+Fourth release run
+------------------
+
+One ``make signoff`` of commit 8865c4e (branch release-1.2, the movers
+rule) from a fresh clone with an empty build folder
+(/var/cache/vlt-rel12d) began at 03:36:40 with the default thread counts,
+alone on the machine, and ended at 06:09:37 with ``make`` failing on the
+ECO's sign-off.
+
+- Time by stage (each stage's database written): synthesis and floorplan
+  03:37, global placement 03:41, detailed placement with the spares
+  03:42, clock tree 03:48, global route 03:51, detailed route (12 threads)
+  04:36, functional repair and its held rounds 04:52, shift repair 04:55,
+  final database 04:56, reports, scan and reset simulations and the formal
+  check to about 05:01. ``vlt``'s sign-off then ran beside the ECO and
+  ended at 05:18. The ECO: swap 05:02, functional repair to about 05:10,
+  its held rounds to 05:54, shift repair and finish 05:56, the ECO's
+  reports, checks and simulations, then its sign-off to 06:09.
+- The synthesized netlist, the floorplan and the global placement have
+  the first run's digests again (94bf8775a2859481, 9b83804d56a28367,
+  48215c504259f39b), and ``vlt``'s held rounds repeated the first run's (3,
+  4, 6, 1, then PASS in round 5; the shift repair's check passed in round 1).
+- ``SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt,
+  levels`` with the first run's figures (setup 0.024025 ns, hold 0.005021
+  ns, power 109.75 mW, wire length 457,772 um, cell area 6,240.8 um2).
+  ``signoff run signoff/vlt.toml --release`` (3 jobs, 05:40 to 06:07)
+  passed with the same verdict.
+- ``make views``: the SDC views' check failed as before
+  (``func_SS: 655 ports, worst setup difference 1.047 ps``).
+- The ECO's functional repair: 7 cells added, 64 resized, none moved or
+  removed; 162 nets routed. Its held rounds under the movers rule:
+
+.. code-block:: text
+
+   round  1: 96 markers, 44 nets routed again (the partners rule routed 128)
+   round  2: 93 markers, 120 nets (most pairs had met in round 1, so both moved)
+   round  3: 39 markers, 28 nets
+   round  4: 45 markers, 54 nets
+   round  5: 21 markers; 17 obstructions, 4 left out over pins; 21 nets
+   round  6: 10 markers; 23 obstructions, 8 left out; 18 nets
+   round  7:  5 markers; 30 obstructions, 6 left out; 9 nets
+   round  8:  1 marker (net5259, net5482 on M2 at 76.816 51.732 um); 2 nets
+   round  9:  1 marker (_18584_, net5482 on M2 at 76.739 51.624 um); 2 nets
+   round 10:  1 marker, as round 8
+   round 11:  1 marker, as round 9
+   round 12:  1 marker, as round 8
+   round 13:  1 marker, as round 9 (check only): "markers are left after 12 rounds"
+
+  No round's route left a router violation. From round 8 net5482 swung
+  between its two partners: each round moved it with the one partner of
+  that round's marker, and the marker lies on M2 over a cell's M1 pin,
+  where no obstruction goes. The shift repair changed nothing.
+- ``SIGNOFF FAIL vlt_eco (not signed off): 28 passed; failed: routing,
+  drc; not applicable: antenna, rebuilt, levels, faults``. Both failures
+  are that one marker: ``fail rules/Corner_Spacing/M2: 1 ... _18584_ and
+  net5482 at 76.740 51.633 um`` and ``fail rule/M2.S.6: 1 of 'Min.
+  corner-to-corner spacing between two M2 : 20nm' at (76.74, 51.63)``.
+  Every other check passed, the record's bands among them: setup at SS
+  +12.7 ps, hold at FF +6.1 ps, power 110.03 mW, wire length 457,832 um,
+  cell area 6,241.5 um2, ``eco_changed_pct`` 0.1729 (7 added, 64 resized),
+  0 banned instances (``make check-eco``), every spare as placed.
+
+Test of the movers rule with earlier partners
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+held_movers.py now moves a pair that met before with every net that
+either of them met in an earlier round of the stage. The loop of
+scripts/repair.mk, with this rule, continued on a copy of the fourth run's
+functional stage after its round 12 route, with that stage's marker
+history (partners and obstructions; /var/cache/vlt-t6, 12 threads, beside
+the run's own sign-off, 05:55 to 05:59):
+
+.. code-block:: text
+
+   round 13: 1 marker (_18584_, net5482); 33 obstructions, 9 left out; 5 nets routed again
+             (_18584_, _19084_, net4187, net5259, net5482), 0 violations
+   round 14: 1 marker (net3397, net4187 on M2 at 79.853 51.462 um); 8 nets
+   round 15: 1 marker (net5259, net5482 on M2 at 76.816 51.732 um); 5 nets
+   round 16: held_check: PASS
+
+Commit ad64e80 takes this rule and 20 rounds instead of 12 (the late
+rounds take about a minute each). It has not run on a whole stage: the
+fifth release run below is its first.
+
+Fifth release run
+-----------------
+
+One ``make signoff`` of commit ad64e80 from a fresh clone with an empty
+build folder (/var/cache/vlt-rel12e/main, log /var/cache/vlt-rel12e/make.log)
+began at 06:03:33 with the default thread counts. At the fourth run's pace
+it ends at about 08:40, after this session's work was landed, so its
+verdicts are not in this record.
