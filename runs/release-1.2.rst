@@ -658,3 +658,10 @@ build folder (/var/cache/vlt-rel12e/main, log /var/cache/vlt-rel12e/make.log)
 began at 06:03:33 with the default thread counts. At the fourth run's pace
 it ends at about 08:40, after this session's work was landed, so its
 verdicts are not in this record.
+
+The fourth run's ``vlt_eco`` database (6_final.odb) lists 131,771
+instances under scripts/base_cells.tcl, with sha256
+155e6aaafe4288bf0bacde161efb81a2476e758d90383f43242e1dfb25ec3234. The held
+rounds move only wires, so the fifth run's cells are expected to give the
+same digest; eco/base_cells.sha256 is to be written from the run that
+passes, not from this one.

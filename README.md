@@ -21,21 +21,22 @@ band. The power grid is drawn in runs/img/grid-g2.png.*
 ## Status
 
 Releases 1.0 and 1.1 are signed off at both levels. Release 1.2 (spare
-cells) is not released: three release runs, each one `make signoff` from a
+cells) is not released. Four release runs, each one `make signoff` from a
 fresh clone and an empty build folder, ended `SIGNOFF PASS vlt` with the
-same figures, but in none did the kit-update ECO's held rounds clear their
-markers, so `vlt_eco` was never judged (runs/release-1.2.rst). The first
-run's commit, 630064d, and the rest of branch release-1.2 were never merged
-into main and are lost with the machine that held them. The branch is
-rebuilt on release-1.2-base (71f7f13) and merged into main with main's
-content kept, with the same flow for `vlt`; commit 40963d8, the next
-release candidate, holds the ECO's latest held-round rule, which cleared a
-copy of the third run's stage from 26 markers in five rounds but has not
-yet run on a whole stage. Release 1.3
-(the reserved VID by a metal-only ECO) has run as trials only
-(runs/meco-m2.rst). The figures below the release table are release 1.1's
-(run release-1.1-r2, commit 29320d4) unless a column names release 1.2.
-Release 1.1's own clock tree targets were missed.
+same figures; `vlt_eco` failed in the one run that reached its sign-off
+(commit 8865c4e, fourth release run): 28 checks passed, and routing and
+DRC failed on one M2 corner-spacing marker that the ECO's held rounds left
+(runs/release-1.2.rst). Commit ad64e80 on branch release-1.2 mends the
+rule that left it, which cleared that marker on a copy of the stage; its
+release run (the fifth) began at 06:03 on 2026-12-24 and had not ended
+when this README was written, so release 1.2 has no verdict yet. The
+first run's commit, 630064d, is lost with the machine that held it;
+branch release-1.2 is rebuilt on release-1.2-base (71f7f13) and merged
+into main with main's content kept. Release 1.3 (the reserved VID by a
+metal-only ECO) has run as trials only (runs/meco-m2.rst). The figures
+below the release table are release 1.1's (run release-1.1-r2, commit
+29320d4) unless a column names release 1.2. Release 1.1's own clock tree
+targets were missed.
 
 | Release | Commit | Level | Verdict | Run | What it changed |
 |---|---|---|---|---|---|
@@ -43,26 +44,27 @@ Release 1.1's own clock tree targets were missed.
 | 1.0 | b26fcc6 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release-eco (`--release` and `make signoff` at b26fcc6) | Kit-update ECO: banned cells removed, 10% more wire capacitance on M1 to M7 |
 | 1.1 | 29320d4 | `vlt` | `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | release-1.1-r2 (`make signoff` and `--release`) | Release 1.0's databases built by one `make signoff` at one commit. SDC views written out and read without the sign-off command's sdc.tcl, clock report measured as sign-off measures, worst paths in the run records. Clock tree targets missed (below) |
 | 1.1 | 29320d4 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release-1.1-r2 (`make signoff` and `--release`) | As `vlt` |
-| 1.2 | 630064d (lost), 2fc8b86, b3e41a5 | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels` in each | release-1.2, first, second and third release runs (`make signoff` of branch release-1.2) | Spare cells (57 groups), the bench's power-up fault mended, held rounds that check each routed wire; RTL as release 1.1 |
-| 1.2 | 630064d (lost), 2fc8b86, b3e41a5 | `vlt_eco` | not judged: in each run the ECO's held rounds did not converge | release-1.2 | As `vlt`; release 1.2 is not released until `vlt_eco` passes from one `make signoff` |
+| 1.2 | 630064d (lost), 2fc8b86, b3e41a5, 8865c4e | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels` in each; `--release` passed at 8865c4e | release-1.2, first to fourth release runs (`make signoff` of branch release-1.2) | Spare cells (57 groups), the bench's power-up fault mended, held rounds that check each routed wire; RTL as release 1.1 |
+| 1.2 | 8865c4e | `vlt_eco` | `SIGNOFF FAIL vlt_eco (not signed off): 28 passed; failed: routing, drc` on one M2 corner-spacing marker; not judged in the first three runs, whose held rounds did not converge | release-1.2, fourth release run | As `vlt`. Commit ad64e80 (fifth release run, under way) is the next candidate; release 1.2 is not released until `vlt_eco` passes from one `make signoff` |
 | 1.3 | - | `vlt_meco` | trial m2 only: `SIGNOFF FAIL vlt_meco: 26 passed; failed: routing, drc, record`, on its start's own five markers | meco-m2 | Not released. Frames with the reserved VID 0xFFF dropped by a metal-only ECO |
 
 Release 1.1 against release 1.2 (sign-off's figures; runs release-1.1-r2
-and release-1.2; slacks in ps):
+and release-1.2, whose `vlt_eco` column is the fourth release run's, which
+failed sign-off on one routing marker; slacks in ps):
 
-| Figure | 1.1 `vlt` | 1.2 `vlt` | 1.1 `vlt_eco` | 1.2 `vlt_eco` |
+| Figure | 1.1 `vlt` | 1.2 `vlt` | 1.1 `vlt_eco` | 1.2 `vlt_eco` (8865c4e, failed) |
 |---|---|---|---|---|
-| Setup func SS / FF | +25.8 / +327.5 | +24.0 / +309.4 | +18.1 / +323.5 | not run |
-| Hold func SS / FF | +24.4 / +5.2 | +21.5 / +5.0 | +25.1 / +5.6 | not run |
-| Setup shift SS / FF | +3,637.4 / +3,771.8 | +3,620.0 / +3,758.5 | +3,624.4 / +3,762.9 | not run |
-| Hold shift SS / FF | +7.2 / +5.2 | +9.8 / +5.0 | +10.5 / +5.6 | not run |
+| Setup func SS / FF | +25.8 / +327.5 | +24.0 / +309.4 | +18.1 / +323.5 | +12.7 / +304.6 |
+| Hold func SS / FF | +24.4 / +5.2 | +21.5 / +5.0 | +25.1 / +5.6 | +20.3 / +6.1 |
+| Setup shift SS / FF | +3,637.4 / +3,771.8 | +3,620.0 / +3,758.5 | +3,624.4 / +3,762.9 | +3,617.3 / +3,755.8 |
+| Hold shift SS / FF | +7.2 / +5.2 | +9.8 / +5.0 | +10.5 / +5.6 | +8.1 / +6.1 |
 | Hold buffers (clock report) | 1,841 | 1,802 | - | - |
-| Placed logic cells | 40,084 | 41,065 | 40,095 | not run |
-| Cell area | 6,114.3 um2 | 6,240.8 um2 | 6,115.5 um2 | not run |
-| Utilization (macros, taps, logic) | 60.3% | 60.7% | 60.3% | not run |
-| Power / clock power | 109.70 / 4.59 mW | 109.75 / 4.60 mW | 109.97 / 4.68 mW | not run |
-| Wire length | 456,210 um | 457,772 um | 456,295 um | not run |
-| Spares | none | 57 groups, 1,026 cells, 131.3 um2 (2.10%), largest distance 15.34 um | none | not run (trial release-1.2-s1: all 1,026 as placed) |
+| Placed logic cells | 40,084 | 41,065 | 40,095 | 41,072 (7 added, 64 resized) |
+| Cell area | 6,114.3 um2 | 6,240.8 um2 | 6,115.5 um2 | 6,241.5 um2 |
+| Utilization (macros, taps, logic) | 60.3% | 60.7% | 60.3% | 60.7% |
+| Power / clock power | 109.70 / 4.59 mW | 109.75 / 4.60 mW | 109.97 / 4.68 mW | 110.03 / 4.70 mW |
+| Wire length | 456,210 um | 457,772 um | 456,295 um | 457,832 um |
+| Spares | none | 57 groups, 1,026 cells, 131.3 um2 (2.10%), largest distance 15.34 um | none | all 1,026 as placed (`make check-eco`) |
 
 | Target | Specification | `vlt`, runs release-1.0 and release-1.1-r2 | `vlt_eco`, runs release-eco and release-1.1-r2 |
 |---|---|---|---|
@@ -121,17 +123,18 @@ Notes on the figures:
 
 ### Open items
 
-- Release 1.2 is not released. Three release runs passed `vlt`; the
-  ECO's functional held rounds did not converge under any of the three
-  rules tried: every net marked so far (630064d: 96, 44, 25, 15, 27, 15
-  markers), this round's nets and their earlier partners (2fc8b86: 6
-  markers left after 12 rounds), and that with obstructions over up to 30
-  markers (b3e41a5: the obstructions left router violations at pins). The
-  rule of candidate 40963d8 (obstructions over up to 30 markers, kept off
-  pins and router violations) cleared a copy of the third run's stage from
-  26 markers in five rounds; from the stage's start it went 96, 44, 26, 17, 20
-  markers with no router violation before the test was stopped, so its
-  convergence is not shown. Release 1.2 needs one more `make signoff` (runs/release-1.2.rst).
+- Release 1.2 is not released. Four release runs passed `vlt`. The
+  ECO's functional held rounds did not converge under the rules of the
+  first three (union, partners, partners with obstructions). Under the
+  movers rule of commit 8865c4e (fourth run) they went from 96 markers to
+  1 in eight rounds and then swung on that one, and `vlt_eco` failed
+  sign-off on it alone (routing and DRC; 28 checks passed). Commit ad64e80
+  moves such a swinging pair with its earlier partners, which cleared the
+  marker on a copy of the stage in three rounds. Its release run (the
+  fifth, /var/cache/vlt-rel12e) had not ended at landing. If it passes,
+  the release steps remain: `--release` and `--record` for both levels,
+  `make views-eco`, the tag v1.2, and eco/base_cells.sha256 from its
+  `vlt_eco` database (runs/release-1.2.rst).
 - The SDC views of release 1.2's `vlt` fail their own check: the one
   reference register lies 1.047 ps from the flow's references, against a
   bar of 1.0 ps, over all four sessions (runs/release-1.2.rst, Release steps
@@ -140,9 +143,11 @@ Notes on the figures:
   after the tree: 54.6 ps at TT (sign-off passes, limit 60 ps) and 65.4 ps
   at SS, over release 1.1's own 60 ps target; the trees' means lie 16.3 ps
   apart at SS against that target's 15 ps (runs/release-1.2.rst).
-- Release 1.3: `MECO_BASE_COMMIT` names release 1.2's candidate 40963d8,
-  and eco/base_cells.sha256 (the digest of release 1.2's cells) waits for
-  its signed-off run, so `make meco` stops before the patch until then. The `vlt_meco` rows of
+- Release 1.3: `MECO_BASE_COMMIT` still names the earlier candidate
+  40963d8, and eco/base_cells.sha256 (the digest of release 1.2's cells)
+  waits for a signed-off `vlt_eco`, so `make meco` stops before the patch
+  until then. Both are to name release 1.2's commit and run once it passes
+  (the fourth run's `vlt_eco` cells give 155e6aaafe4288bf, runs/release-1.2.rst). The `vlt_meco` rows of
   runs/signoff.csv come from trial m2, whose base is not release 1.2's.
 - Main's head holds release 1.3's RTL (the reserved VID rule), so its
   `make signoff` is not release 1.2; release 1.2's flow is branch
