@@ -3,7 +3,7 @@
 # kit-update ECO. The base is built from release 1.2's commit in a folder
 # of its own, by that commit's Makefile, so that its databases are release
 # 1.2's whatever this checkout's flow holds.
-MECO_BASE_COMMIT ?= 40963d8fa3fbd67658fa14b62355c3e822214d10
+MECO_BASE_COMMIT ?= ad64e8008a296ff398f0ab0263e560063c86b48d
 MECO_BASE ?= build/base
 MECO_BUILD ?= build/vlt_meco
 MECO_START ?= $(MECO_BASE)/build/vlt_eco/6_final.odb
