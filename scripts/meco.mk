@@ -20,7 +20,7 @@ MECO_SETUP := flow/meco/setup.tcl flow/eco/setup.tcl $(LIBRARY) $(ROUTE_LIBRARY)
 comma := ,
 SPARE_CELLS := INVx2 NAND2x1 NOR2x1 NAND3x1 NOR3x1 AOI21x1 OAI21x1 XOR2x1 AO22x1 BUFx8
 
-.PHONY: meco meco-base meco-reports meco-sim check-meco signoff-meco
+.PHONY: meco meco-base meco-reports meco-sim check-meco signoff-meco views-meco
 
 # BASE
 $(MECO_BASE)/Makefile:
@@ -132,6 +132,12 @@ SIGNOFF_MECO_OUT ?= build/signoff/vlt_meco
 signoff-meco: meco-reports check-meco meco-sim
 	signoff run signoff/vlt_meco.toml -D build=$(MECO_BUILD) -D start=$(MECO_START_DIR) -D kit=$(MECO_KIT) \
 	  --out $(SIGNOFF_MECO_OUT) -j $(SIGNOFF_JOBS)
+
+# The hand-off views of the patched database, timed with the updated kit
+# as the kit-update ECO's are (scripts/views.mk).
+views-meco:
+	$(MAKE) views VIEWS_DATABASE=$(MECO_BUILD)/6_final.odb VIEWS_GDS=$(MECO_BUILD)/6_final.gds VIEWS_OUT=$(MECO_BUILD)/views \
+	  VIEWS_KIT=$(MECO_KIT) VIEWS_RULES=$(MECO_KIT)/asap7/rcx_patterns.rules
 
 meco: meco-base
 	$(MAKE) signoff-meco

@@ -338,6 +338,7 @@ Other targets:
 | `make eco` | the kit-update ECO of build/vlt/6_final.odb into build/vlt_eco, with `make check-eco`, `make test-check-eco` and `make signoff-eco` |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist and SDCs of build/vlt, each corner in a session of its own, under build/vlt/views with a manifest |
 | `make views-eco` | the same for the ECO database with the updated kit, under build/vlt_eco/views |
+| `make views-meco` | the same for the metal-only ECO's database with the updated kit, under build/vlt_meco/views |
 | `make check-views`, `make test-check-views` | the views' check and its bad cases |
 | `make meco` | release 1.3's metal-only ECO: release 1.2 built from `MECO_BASE_COMMIT` under build/base (`make meco-base`), its cells compared with eco/base_cells.sha256, the new RTL synthesized, the cone compare, the patch mapped on the spare types, placed on the nearest spares and routed with every other net held, then `make meco-reports` (timing, masks changed, picture), `make check-meco`, `make meco-sim` and `make signoff-meco` under build/vlt_meco |
 
