@@ -650,18 +650,108 @@ Commit ad64e80 takes this rule and 20 rounds instead of 12 (the late
 rounds take about a minute each). It has not run on a whole stage: the
 fifth release run below is its first.
 
-Fifth release run
------------------
+Fifth release run: release 1.2
+------------------------------
 
-One ``make signoff`` of commit ad64e80 from a fresh clone with an empty
-build folder (/var/cache/vlt-rel12e/main, log /var/cache/vlt-rel12e/make.log)
-began at 06:03:33 with the default thread counts. At the fourth run's pace
-it ends at about 08:40, after this session's work was landed, so its
-verdicts are not in this record.
+One ``make signoff`` of commit ad64e80 (branch release-1.2) from a fresh
+clone with an empty build folder (/var/cache/vlt-rel12e/main), with the
+default thread counts (8 for the stages, 12 for the detailed router and the
+repair rounds, 8 sign-off jobs), alone on a new machine. A first start of
+this run at 06:03 the same morning was lost with the machine that held it;
+this one began at 06:26:41 and ended at 08:42:31 (2 h 16 min) with ``make``
+exiting 0:
 
-The fourth run's ``vlt_eco`` database (6_final.odb) lists 131,771
-instances under scripts/base_cells.tcl, with sha256
-155e6aaafe4288bf0bacde161efb81a2476e758d90383f43242e1dfb25ec3234. The held
-rounds move only wires, so the fifth run's cells are expected to give the
-same digest; eco/base_cells.sha256 is to be written from the run that
-passes, not from this one.
+.. code-block:: text
+
+   SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Commit ad64e80 is release 1.2.
+
+- Time by stage (the time each stage's database was written): synthesis
+  and floorplan 06:27, global placement 06:30, detailed placement with the
+  spares 06:31, clock tree 06:36, global route 06:39, detailed route (12
+  threads) 07:19, functional repair and its held rounds 07:35, shift
+  repair 07:38, final database and GDS 07:38; reports, scan and reset
+  simulations and the formal check to about 07:42. ``vlt``'s sign-off ran
+  beside the ECO and ended at 07:55. The ECO: swap 07:42, functional repair
+  to 07:54, its held rounds 07:54 to 08:26, shift repair and finish 08:28,
+  then the ECO's reports, checks, simulations and sign-off to 08:42.
+- The synthesized netlist, the floorplan and the global placement have
+  the earlier runs' digests (94bf8775a2859481, 9b83804d56a28367,
+  48215c504259f39b), so release 1.2's stages before the spares equal
+  release 1.1's. The detailed placement, clock and routed databases begin
+  bbb2a3475b5b85bb, f78870e7d16ac620 and e05c2114ece3c9f9.
+- ``vlt``'s held rounds: 3, 4, 6 and 1 markers, PASS in round 5, as in
+  every release run; the shift repair's check passed in round 1. Its
+  figures are the first run's (setup 0.024025 ns, hold 0.005021 ns).
+- The ECO's functional repair: 7 cells added, 64 resized, none moved or
+  removed, 162 nets routed. Its held rounds under the rule of commit
+  ad64e80:
+
+.. code-block:: text
+
+   round  1: 96 markers, 44 nets routed again
+   round  2: 93 markers, 124 nets
+   round  3: 44 markers, 42 nets
+   round  4: 41 markers, 72 nets
+   round  5: 38 markers, 36 nets
+   round  6: 33 markers, 52 nets
+   round  7: 24 markers; 21 obstructions, 3 left out over pins; 39 nets
+   round  8:  9 markers; 27 obstructions, 6 left out; 30 nets
+   round  9:  3 markers; 34 obstructions, 2 left out; 5 nets
+   round 10:  1 marker; 1 net
+   round 11:  1 marker; 3 nets
+   round 12: held_check: PASS
+
+  Rounds 1 and 2 found what the fourth run's did; from round 3, where
+  pairs that had met before first moved with their earlier partners, the
+  rounds differ from the fourth run's. No round's route left a router
+  violation. The shift repair's check passed in round 1.
+- The ECO's database lists 131,771 instances under scripts/base_cells.tcl
+  with sha256 155e6aaafe4288bf0bacde161efb81a2476e758d90383f43242e1dfb25ec3234,
+  the fourth run's digest, as the held rounds move only wires. This is
+  eco/base_cells.sha256, against which ``make meco`` checks its rebuilt
+  base.
+
+Sign-off's figures of the two levels (report.json of each):
+
+.. code-block:: text
+
+   figure                           vlt          vlt_eco
+   setup func SS / TT / FF (ps)     +24.0 / +255.7 / +309.4    +12.8 / +243.4 / +305.0
+   hold func SS / TT / FF (ps)      +21.5 / +12.4 / +5.0       +20.3 / +11.3 / +6.3
+   setup shift SS / FF (ps)         +3,620.0 / +3,758.5        +3,617.4 / +3,755.9
+   hold shift SS / FF (ps)          +9.8 / +5.0                +8.2 / +6.3
+   placed cells                     41,065       41,072 (7 added, 64 resized; 0.1729%)
+   cell area (um2)                  6,240.8      6,241.5
+   utilization                      60.68%       60.68%
+   power / clock power (mW)         109.75 / 4.60              110.03 / 4.70
+   wire length (um)                 457,772      457,838
+   IR drop, worse rail              1.18% (8.28 mV)            1.18% (8.28 mV)
+   clock slew (sign-off, ps)        54.6         56.2
+
+Worst paths, from sign-off's timer reports
+(build/signoff/LEVEL/timing/MODE/CORNER):
+
+.. code-block:: text
+
+   vlt      func  SS setup: command_index[2]_reg -> result[66]_reg, slack 0.0240 ns
+   vlt      func  SS hold:  s3_desc[230]_reg -> u_etype.entry[1933]_reg, slack 0.0215 ns
+   vlt      func  FF hold:  u_macvlan.u_way0.write_reg -> u_macvlan.u_way0.g_macro.u_macro, slack 0.0050 ns
+   vlt_eco  func  SS setup: command_index[8]_reg -> result[27]_reg, slack 0.0128 ns
+   vlt_eco  func  FF setup: u_core_reset.sync_q[3]_reg -> in_ready, slack 0.3050 ns
+   vlt_eco  func  SS hold:  s3_desc[230]_reg -> u_etype.entry[1933]_reg, slack 0.0203 ns
+   vlt_eco  func  FF hold:  u_macvlan.u_way0.write_reg -> u_macvlan.u_way0.g_macro.u_macro, slack 0.0063 ns
+   vlt_eco  shift SS hold:  core_rst_n -> u_core_reset.sync_q[0]_reg, slack 0.0082 ns
+
+``vlt_eco``'s setup path at SS is the command index again, in ten data
+cells: the index register, a placement buffer, an inverter, a second
+placement buffer, ``fanout5643`` (18 loads) and ``place3415`` (21 loads),
+then the table read-back's NAND2, OA211 and two AO221 to the result
+register. The kit update's 10% more wire capacitance takes it from +24.0
+to +12.8 ps.
+
+The run's picture of the placed spares (build/vlt/reports/3_place.png,
+drawn by flow/lib/layout_image.py in ``make place``) is byte for byte
+img/release-1.2-spares.png above.
