@@ -755,3 +755,35 @@ to +12.8 ps.
 The run's picture of the placed spares (build/vlt/reports/3_place.png,
 drawn by flow/lib/layout_image.py in ``make place``) is byte for byte
 img/release-1.2-spares.png above.
+
+Release steps of release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the run's clone at commit ad64e80, after ``make`` ended (3 sign-off
+jobs each, beside release 1.3's run, its trial m3 and ``.ci/run``):
+
+.. code-block:: text
+
+   signoff run signoff/vlt.toml --release --out build/signoff/vlt-release
+       SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff run signoff/vlt_eco.toml --release --out build/signoff/vlt_eco-release (-D build, start, kit as make signoff)
+       SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/vlt.toml --record --out build/signoff/vlt-record
+       SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record   (no row changed)
+   signoff run signoff/vlt_eco.toml --record --out build/signoff/vlt_eco-record
+       SIGNOFF PASS vlt_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+       renewed: setup 0.018093 to 0.012752 ns, hold 0.005594 to 0.006259 ns,
+                power 109.967 to 110.026 mW, wire length 456,295 to 457,838 um
+   make views        check_views: PASS build/vlt/views: 11 views, 655 pins alike in 6 views
+                     check_sdc_views: 503 failures in build/vlt/views, func_SS: 655 ports,
+                       worst setup difference 1.047 ps (in_ethertype[1]), worst hold difference 0.943 ps
+   make views-eco    check_views: PASS build/vlt_eco/views: 11 views, 655 pins alike in 6 views
+                     check_sdc_views: 1006 failures in build/vlt_eco/views, func_SS: 655 ports,
+                       worst setup difference 1.388 ps (in_ethertype[0]), worst hold difference 1.082 ps (out_smac[30])
+
+The renewed rows are commit 1fda889 on branch release-1.2, after the
+release commit, and main carries them. The views of both levels were built;
+their structural check passed, and their SDC views fail the project's own
+bar of 1.0 ps (a listed miss, as in the earlier runs). The check stops at
+its first failing session, so only func_SS is reported. The tag ``v1.2``
+names commit ad64e80 in the project's working clone.
