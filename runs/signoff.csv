@@ -22,11 +22,11 @@ vlt_eco,die_area_um2,30583.9
 vlt_eco,eco_changed_pct,0.172897
 vlt_eco,excepted_endpoints,24
 vlt_eco,exceptions,10
-vlt_eco,hold_slack_ns,0.005594
+vlt_eco,hold_slack_ns,0.006259
 vlt_eco,max_delays_ns,2.829
 vlt_eco,period_ns,0.943
-vlt_eco,power_mw,109.967
-vlt_eco,setup_slack_ns,0.018093
+vlt_eco,power_mw,110.026
+vlt_eco,setup_slack_ns,0.012752
 vlt_eco,synth_cells,35657
 vlt_eco,timed_endpoints,34670
-vlt_eco,wire_length_um,456295
+vlt_eco,wire_length_um,457838
