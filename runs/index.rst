@@ -354,6 +354,10 @@ history.rst.
 CI on a clean clone
 -------------------
 
+``.ci/run`` on a fresh clone of commit b87640a with an empty HOME passed all
+twelve steps (``ci: 12 passed, 0 failed``) in 16 minutes, 09:18 to 09:34 on
+2026-12-24, beside release 1.3's run and release 1.2's release steps.
+
 ``.ci/run`` on a fresh clone of commit b80526b with an empty HOME passed all
 twelve steps (``ci: 12 passed, 0 failed``), beside a 12-thread held-round
 test.
