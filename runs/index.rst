@@ -350,6 +350,26 @@ history.rst.
      - 0 (vlt)
      - 6,240.8 um2 cells
      - release-1.2
+   * - release-1.2, fifth release run
+     - ad64e80 (branch release-1.2)
+     - sign-off, PASS (vlt, vlt_eco); --release PASS on both; release 1.2
+     - +24.0 ps (vlt), +12.8 ps (vlt_eco)
+     - 0
+     - +5.0 ps FF (vlt), +6.3 ps FF (vlt_eco)
+     - -
+     - 0
+     - 6,240.8 / 6,241.5 um2 cells
+     - release-1.2
+   * - meco-m3
+     - f08e46b (clone), base of release 1.2's fifth release run
+     - sign-off of vlt_meco, PASS
+     - +12.0 ps
+     - 0
+     - +4.9 ps FF
+     - -
+     - 0
+     - 6,241.5 um2 cells, 19 spares used
+     - release-1.3
 
 CI on a clean clone
 -------------------
