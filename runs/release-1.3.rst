@@ -66,3 +66,23 @@ by ``make meco``.
 
    Trial m3: the patch's wires (green) and the spares that it took, on
    release 1.2's ``vlt_eco``.
+
+Release run
+-----------
+
+One ``make meco`` of commit 381018e from a fresh clone with an empty build
+folder (/var/cache/vlt-rel13a/main), default thread counts, 08:45:47 to
+12:02:15 on 2026-12-24 (3 h 16 min, beside release 1.2's release steps,
+trial m3 and ``.ci/run`` in its first hour). It rebuilt release 1.2 from
+commit ad64e80 under build/base (its routed DEF equal to release 1.2's
+fifth run's; held rounds as in that run, the ECO's PASS in round 12), the
+cells matched eco/base_cells.sha256 (``base_cells.txt: OK``), and the
+patch's held rounds went 25, 3, then PASS, as in trial m3:
+
+.. code-block:: text
+
+   SIGNOFF PASS vlt_meco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``--release``, ``--record`` and ``make views-meco`` were started after it,
+at the session's end, and their results are not in this record; the tag
+v1.3 names commit 381018e in the project's working clone.

@@ -34,7 +34,7 @@ each release was built, and every attempt on the way, is told in runs/
 | 1.1 | 29320d4 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release-1.1-r2 | As `vlt` |
 | 1.2 | ad64e80 | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; `--release` passed | release-1.2, fifth release run | 57 spare groups (1,026 cells); the bench's power-up fault mended; held rounds that check each routed wire. RTL as release 1.1 |
 | 1.2 | ad64e80 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`; `--release` passed | release-1.2, fifth release run | As `vlt`; every spare as placed |
-| 1.3 | - | `vlt_meco` | not yet signed off; its release run (`make meco` from a fresh clone) is under way | release-1.3 | Frames with the reserved VID 0xFFF dropped, in metal and vias alone on release 1.2's `vlt_eco` |
+| 1.3 | 381018e | `vlt_meco` | `SIGNOFF PASS vlt_meco: 30 passed; not applicable: antenna, rebuilt, levels, faults` from one `make meco` (fresh clone, empty build folder, 08:45 to 12:02); `--release`, `--record` and `make views-meco` not finished at landing | release-1.3 | Frames with the reserved VID 0xFFF dropped, in metal and vias alone on release 1.2's `vlt_eco` |
 
 Release 1.2's `vlt` and `vlt_eco` are signed off only at commit ad64e80.
 Main's later commits hold release 1.3's RTL (the reserved VID rule): their
