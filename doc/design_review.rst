@@ -451,8 +451,9 @@ requirements alone, with delays from the kit's LVT Liberty at SS and FF and
 the platform's wire RC. The reviewer checked the patch function against the
 rule on 10,560 vectors in every tag format, with no mismatch, and found the
 reset behaviour, setup on the new path and the spare arithmetic sound. Trial
-m2 (runs/meco-m2.rst), on a base that is not release 1.2's, answers most of
-them; release 1.3's run is still to confirm them on release 1.2's base.
+m2 (runs/meco-m2.rst), on a base that is not release 1.2's, answered most of
+them first; trial m3 and release 1.3's run (runs/release-1.3.rst), on
+release 1.2's own base, answer them now.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +473,7 @@ them; release 1.3's run is still to confirm them on release 1.2's base.
        gate takes the spare nearest the register. In trial m2 setup at the
        D pin at SS went from +281.3 to +168.4 ps, and sign-off's slack
        passed in both modes at SS, TT and FF.
-     - trial m2 (runs/meco-m2.rst); release 1.3's run not yet made
+     - trial m2 (runs/meco-m2.rst); trial m3 (+280.1 to +160.8 ps) and release 1.3's run (runs/release-1.3.rst)
    * - R2
      - ``make meco`` rebuilds release 1.2 with the installed tools, and the
        frozen check compares with that rebuild, so a base that moved one
@@ -483,7 +484,7 @@ them; release 1.3's run is still to confirm them on release 1.2's base.
        place, orientation, status, fill included) with the digest
        eco/base_cells.sha256 before the patch, and stops on a difference.
        Trial m2 ran the comparison against a digest of its own start.
-     - trial m2; the digest of release 1.2's run is not yet committed
+     - release 1.3's run: ``make meco`` rebuilt release 1.2 from ad64e80 and its cells matched the committed digest of release 1.2's signed-off ``vlt_eco``
    * - R3
      - The mapping ignores how many cells of each type a group holds. A
        mapping with seven NOR3 needs seven groups, and from a lattice hole
@@ -491,7 +492,7 @@ them; release 1.3's run is still to confirm them on release 1.2's base.
      - minor
      - The assignment takes each spare once and stops past 40 um. On a
        placed database of attempt t14 the 19 gates (5 NOR3) found spares.
-     - patch assignment on attempt t14; not yet run on release 1.2
+     - patch assignment on attempt t14; trial m3 and release 1.3's run on release 1.2 (19 gates, 5 NOR3, at most 23.1 um)
    * - R4
      - Reach is Manhattan, but a spare across a 256x128 macro is reached on
        M2 to M4 only around it (115 to 125 um, 21 to 25 fF, over the
@@ -519,7 +520,7 @@ them; release 1.3's run is still to confirm them on release 1.2's base.
        frozen check keeps ``base_layers`` and now also the layers V7, M8,
        V8 and M9; on trial m2 it passed with 0 changes on each and counted
        52 nets rerouted, the patch's own.
-     - trial m2 (``--only frozen``); open for the release run
+     - trial m2 (``--only frozen``); trial m3 and release 1.3's run (frozen 9 of 9, masks M1 to M7)
    * - R7
      - Spares and tie nets are dont_touch, which stops any rewiring.
      - minor
@@ -540,13 +541,13 @@ them; release 1.3's run is still to confirm them on release 1.2's base.
      - ``out_drop`` is reset and loads only with ``out_valid``, so the
        output stays known. The reset and scan simulations of the patched
        netlist passed, as did sign-off's gate-level runs (24 of 24).
-     - trial m2 (``make meco-sim``, sign-off gatesim)
+     - trial m2, trial m3 and release 1.3's run (``make meco-sim``, sign-off gatesim 24 of 24)
    * - R10
      - A filler round like the kit-update ECO's would change the fill, which
        the frozen check counts as a base layer.
      - minor
      - The ECO neither removes nor places fill.
-     - trial m2 (sign-off's frozen, base_layers passed)
+     - trials m2 and m3, release 1.3's run (sign-off's frozen, base_layers passed)
    * - R11
      - The spare check's negative cases (30 um, a move of ten sites) would
        pass a check coded at 25 um or with a tolerance of nine sites.
