@@ -212,9 +212,11 @@ The slave follows AXI4-Lite with these choices:
 - Every ready output is low in the csr reset, in the core reset, during table
   initialization, and while the core side holds a command (``STATUS.BUSY``).
   The slave therefore accepts nothing while the logic behind it is in reset or
-  a command is in flight. A transfer accepted in the last csr cycle before the
-  core logic enters reset is served by the slave, and a command among them
-  ends with SLVERR.
+  a command is in flight. A transfer accepted before the core logic enters
+  reset is still served, after the reset and initialization if it waits
+  behind a response that the master has not taken. A command accepted before
+  a core reset and served after the reset has begun ends with SLVERR and never
+  reaches the core.
 - ``axi_bvalid`` and ``axi_rvalid`` fall when the csr logic enters reset, up to
   two ``csr_clk`` edges after ``csr_rst_n`` falls.
 
@@ -698,7 +700,11 @@ most 262 ``core_clk`` cycles after ``core_rst_n`` rises, and stay high.
 
 A command that the core reset overtakes is lost. The slave, seeing the core in
 reset or initialization at any time while it waits for the command, before or
-after the core took it, returns SLVERR for it.
+after the core took it, returns SLVERR for it. The same holds for a command
+that the slave accepted before the reset and holds, behind a response that
+the master has not yet taken, until after ``STATUS.READY`` rises: it returns
+SLVERR when it is served, without reaching the core, and leaves the tables
+as the initialization wrote them.
 The slave accepts nothing until ``STATUS.READY`` is high again, and the first
 transfer offered then is accepted normally.
 

@@ -110,6 +110,12 @@ module vlt_csr
 
   assign core_alive = core_ready & ~core_reset;
 
+  // A complete write held while the core is in reset or initialization,
+  // behind a response that the master has not yet taken, was accepted
+  // before the core reset. A command in it ends with SLVERR when it is
+  // served and never reaches the core.
+  logic write_overtaken;
+
   always_comb begin
     case (new_table)
       TABLE_XLATE: index_in_range = (new_index < 12'd1024);
@@ -148,7 +154,7 @@ module vlt_csr
             write_response = RESP_SLVERR;
             phase_next = WRITE_RESPONSE;
           end else if (write_register == REG_COMMAND) begin
-            if (command_legal) begin
+            if (command_legal & ~write_overtaken) begin
               request_next = 1'b1;
               phase_next = COMMAND_WAIT;
             end else begin
@@ -256,6 +262,7 @@ module vlt_csr
       wready_q <= 1'b0;
       arready_q <= 1'b0;
       command_request <= 1'b0;
+      write_overtaken <= 1'b0;
       parity_clear <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_bresp <= RESP_OKAY;
@@ -271,6 +278,7 @@ module vlt_csr
       wready_q <= allow & ~w_held_next;
       arready_q <= allow & ~ar_held_next;
       command_request <= request_next;
+      write_overtaken <= aw_held & w_held & ~write_done & (write_overtaken | ~core_alive);
       parity_clear <= serve_write & write_mapped & (write_register == REG_PARITY_COUNT);
 
       axi_bvalid <= (phase_next == WRITE_RESPONSE);
