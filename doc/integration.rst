@@ -71,7 +71,13 @@ The uncertainty is 28 ps for setup and 8 ps for hold in both modes. The block
 times every transfer between the two clocks as synchronous and has no
 synchronizer between them, so the chip must balance the two trees to the
 block's clock pins, which are on opposite edges. The SDC states the relation
-by giving both clocks on their ports with aligned edges. Inside the block each
+by giving both clocks on their ports with aligned edges and no latency. The
+signed-off timing therefore covers no skew between the two pins beyond that
+uncertainty, which it applies to every path, in either direction and at SS,
+TT and FF alike. The Liberty timing models hold no path between the two
+clocks, so a chip that times the block through them never sees these
+transfers. The chip must hold the skew between the pins within that bound
+itself, or time the block flat. Inside the block each
 clock has its own tree, and the macro clock pins are clocked ahead of the flops
 (the specification, Clock tree).
 
@@ -88,13 +94,13 @@ Step  Pins                                            What the block does
 ====  ==============================================  ======================================================================
 1     ``scan_mode`` low, both clocks running          ``scan_mode`` high would bypass the reset synchronizers.
 2     ``csr_rst_n`` low, with the AXI master's reset  The csr logic is in reset from the third ``csr_clk`` edge after the
-                                                      fall. ``axi_bvalid`` and ``axi_rvalid`` fall up to two ``csr_clk``
-                                                      edges after it, so the AXI master should be reset by the same pin.
+                                                      fall, and ``axi_bvalid`` and ``axi_rvalid`` fall on that edge, so the
+                                                      AXI master should be reset by the same pin.
 3     ``core_rst_n`` low, before or after step 2      The core logic is in reset from the fifth ``core_clk`` edge after the
                                                       fall.
 4     ``core_rst_n`` high, once ``csr_rst_n`` has     The core logic leaves reset after the fourth edge and writes every
-      fallen                                          SRAM row in 256 cycles. ``in_ready`` and ``STATUS.READY`` rise at most
-                                                      262 ``core_clk`` cycles after the rise.
+      fallen                                          SRAM row in 256 cycles. ``in_ready`` and ``STATUS.READY`` rise on the
+                                                      261st rising edge of ``core_clk`` after the rise.
 5     ``csr_rst_n`` high, before or after step 4      The slave leaves reset after the second ``csr_clk`` edge. Its ready
                                                       outputs stay low until ``STATUS.READY`` is high.
 ====  ==============================================  ======================================================================

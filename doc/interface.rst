@@ -203,9 +203,16 @@ The slave follows AXI4-Lite with these choices:
 - The ready outputs come from flops. They never depend on a valid input in the
   same cycle, so a ready can be high before the master offers a transfer.
 - The slave holds at most one write address, one write data word and one read
-  address at a time, and serves one transaction at a time. When a complete
-  write (address and data) and a read address are both held, the write is
-  served first.
+  address at a time, and serves one transaction at a time. It serves a held
+  transfer on the first ``csr_clk`` edge after its acceptance on which no
+  earlier transfer is open, that is, no command is in progress and no response
+  is waiting for the master. A response is still open on the edge on which the
+  master takes it. When a complete write (address and data) and a read address
+  are both held on that edge, the write is served first.
+- The response to a register access, or to a command refused at once, is
+  presented from the edge on which the slave serves it. The response to a
+  command that reaches the core is presented from the first ``csr_clk`` edge
+  after ``BUSY`` falls, or after a core reset begins.
 - ``axi_bresp`` and ``axi_rresp`` are OKAY (0) or SLVERR (2).
 - Address bits 1:0 are ignored. Addresses not in the register map read as zero
   and return SLVERR for reads and writes alike. A write to them changes nothing.
@@ -217,8 +224,8 @@ The slave follows AXI4-Lite with these choices:
   behind a response that the master has not taken. A command accepted before
   a core reset and served after the reset has begun ends with SLVERR and never
   reaches the core.
-- ``axi_bvalid`` and ``axi_rvalid`` fall when the csr logic enters reset, up to
-  two ``csr_clk`` edges after ``csr_rst_n`` falls.
+- ``axi_bvalid`` and ``axi_rvalid`` fall on the third ``csr_clk`` edge after
+  ``csr_rst_n`` falls, when the csr logic enters reset.
 
 Test (south)
 ^^^^^^^^^^^^
@@ -421,7 +428,8 @@ entry, the membership row, or the counter word that a translation hit reads
 (see Counters). Each descriptor with ``out_parity_error`` set increments
 ``PARITY_COUNT`` and, when ``PARITY_FIRST`` is not yet valid, records there the
 first failing table in this order: translation (lowest way), MAC (lowest way),
-EtherType (lowest entry), port default, membership, counter.
+EtherType (lowest entry), port default, membership, counter. A descriptor
+accepted on edge *k* is counted on edge *k* + 8.
 
 Tag rewrite
 ^^^^^^^^^^^
@@ -448,7 +456,9 @@ operation gives the outer tag:
 With push the received outer tag (valid, TPID and TCI as received) becomes the
 inner tag and the inner operation is not used. Otherwise the inner operation
 gives the inner tag from the received inner tag in the same way, with 0 keep,
-1 replace (TPID 0x8100 if none), 2 strip and 3 keep.
+1 replace (TPID 0x8100 if none), 2 strip and 3 keep. The received inner tag is
+the ``in_itag_`` fields whenever ``in_itag_valid`` is high, in every tag
+format, including a frame without an outer tag.
 
 Counters
 --------
@@ -501,7 +511,8 @@ Registers
    * - 0x10
      - ``COMMAND``
      - RW
-     - A write issues a command. A read returns the last command written.
+     - A write issues a command. A read returns the whole word last written
+       to ``COMMAND``, a refused command's included.
    * - 0x14
      - ``STATUS``
      - RO
@@ -516,7 +527,9 @@ Registers
      - ``PARITY_FIRST``
      - RO
      - Bit 31 valid, bits 18:16 table, bits 11:0 index of the first failing
-       read since the last clear.
+       read since the last clear, with the ``TABLE`` codes and ``INDEX``
+       layout of ``COMMAND`` (membership row ``VID[11:2]``, counter by its
+       translation index, port for a port default, entry for EtherType).
 
 The staging buffer honours ``axi_wstrb`` byte by byte. ``COMMAND`` and
 ``PARITY_COUNT`` take the whole word and ignore ``axi_wstrb``. Writes to
@@ -547,6 +560,8 @@ Commands
    * - 28
      - ``INVERT``
      - a write stores the inverted parity bit
+
+Other bits of ``COMMAND`` are ignored.
 
 .. list-table:: Tables
    :header-rows: 1
@@ -604,6 +619,8 @@ The staging buffer after a command:
      - the entry's counter word before the write, as a read gives it; the
        write also clears that counter to 0 with good parity
    * - other writes
+     - unchanged
+   * - any command that returns SLVERR, a core reset's included
      - unchanged
 
 A command whose ``TABLE`` is 6 or 7, whose ``OP`` is 3, whose ``OP`` is clear
@@ -676,7 +693,7 @@ Where requests meet
    * - A write to ``PARITY_COUNT`` and a parity error counted on the same
        ``core_clk`` edge
      - The clear wins. The clear acts on exactly one ``core_clk`` edge, the
-       first after the ``csr_clk`` edge on which the slave performs the write.
+       first after the ``csr_clk`` edge on which the slave serves the write.
    * - A counter write with ``INVERT`` and hits 1 to 4 cycles behind it
      - Every such hit sees the bad parity (``out_parity_error`` set), and the
        word stays with bad parity.
@@ -695,8 +712,9 @@ classifier and port default entries (all fields zero, which is good parity),
 the membership parity flops, ``PARITY_COUNT``, ``PARITY_FIRST`` and any command
 the core holds. ``in_ready`` is low during the reset. When the reset ends an
 initialization engine writes zero with good parity to every SRAM row, which
-takes 256 cycles. ``in_ready`` and ``STATUS.READY`` rise when it is done, at
-most 262 ``core_clk`` cycles after ``core_rst_n`` rises, and stay high.
+takes 256 cycles. ``in_ready`` and ``STATUS.READY`` rise when it is done, on
+the 261st rising edge of ``core_clk`` after ``core_rst_n`` rises, and stay
+high.
 
 A command that the core reset overtakes is lost. The slave, seeing the core in
 reset or initialization at any time while it waits for the command, before or
