@@ -341,7 +341,6 @@ include scripts/kit_update.mk
 include scripts/eco.mk
 include scripts/views.mk
 include scripts/formal.mk
-include scripts/meco.mk
 
 clean:
 	rm -rf $(BUILD)
