@@ -176,7 +176,11 @@ Each reset goes through plain flops in its own domain, on both edges: two for
 the csr reset and four for the core reset. Every other flop of the domain sees
 only that synchronized reset, so all of them enter and leave reset on the same
 edge. The slave also samples the second flop of the core synchronizer, so it
-closes the AXI port two edges before the core logic enters reset. ``scan_mode`` selects the pin
+closes the AXI port two edges before the core logic enters reset. A complete
+write that the slave holds while the core is in reset or initialization,
+behind a response the master has not yet taken, is marked as overtaken
+(``write_overtaken``), and a command in it is answered SLVERR when it is
+served, without a request to the core. ``scan_mode`` selects the pin
 instead. Flops are reset synchronously where they must be, because ASAP7 scan
 flops have no reset pin. ``in_ready`` and the AXI ready outputs are ANDed with
 their domain's synchronized reset, so that no transfer is taken on the edge
@@ -744,8 +748,13 @@ miss this rule.
 Metal-only ECO
 --------------
 
-Release 1.3 adds the reserved VID rule (the interface note, Drop) to the
-block as a metal-only change, level ``vlt_meco``. Its start is the final
+Release 1.3 took the reserved VID rule (the interface note, Drop) into the
+block as a metal-only change, level ``vlt_meco``. From release 1.4 the rule
+is in the RTL that the flow builds, so ``vlt`` and ``vlt_eco`` carry it in
+their base layers and no metal-only level follows them. This section
+describes release 1.3's change, whose scripts (scripts/meco.mk, flow/meco/,
+scripts/meco_cones.py, signoff/vlt_meco.toml) stay in the tree outside the
+build and CI and run at release 1.3's commit. Its start is the final
 database of release 1.2's kit-update ECO, and it is judged with the updated
 kit, as ``vlt_eco`` is. The base layers stay as they are: no cell is added,
 removed, moved or resized, spares included, and only wires, vias and the
@@ -823,10 +832,10 @@ buffers and wiring alone, never by a new or resized cell.
 Sign-off
 ^^^^^^^^
 
-``make meco`` builds release 1.2 from its commit in a folder of its own
-(build/base), with that commit's own Makefile, through its kit-update ECO,
-then makes the patch and routes it under build/vlt_meco, and signs off
-signoff/vlt_meco.toml. That configuration includes the same locked limits,
+At release 1.3's commit, ``make meco`` builds release 1.2 from its commit in
+a folder of its own (build/base), with that commit's own Makefile, through
+its kit-update ECO, then makes the patch and routes it under
+build/vlt_meco, and signs off signoff/vlt_meco.toml. That configuration includes the same locked limits,
 names the new RTL's synthesis as ``files.synth`` for the equivalence check,
 and freezes ``base_layers``, ``outline``, ``ports``, ``pins`` and
 ``pin_order`` against the start database. Sign-off's equivalence and RTL
