@@ -692,6 +692,11 @@ module vlt_tb;
         for (int b = 0; b < 4; b++)
           if (w.strb[b])
             stage[32 * w.addr[3:2] + 8 * b +: 8] = w.data[8 * b +: 8];
+        // The slave performs this write before it serves a COMMAND held behind it, so the command's copy has it
+        if (cmd_active && !cmd_slotted && writes.size() > 0) begin
+          cmd_staging = stage;
+          intent_staging = stage;
+        end
       end
       REG_COMMAND[15:2]: begin
         command_reg = w.data;
@@ -3129,6 +3134,213 @@ module vlt_tb;
     check_read(REG_STATUS);
   endtask
 
+  // TEST: HELD COMMAND
+
+  typedef enum {TAKE_AFTER_READY, TAKE_IN_RESET, TAKE_IN_INIT} take_t;
+  typedef enum {SPLIT_NONE, SPLIT_DATA_LATE, SPLIT_ADDRESS_LATE} split_t;
+
+  // A STATUS read or a DATA3 write whose response the master keeps waiting
+  task automatic hold_response(bit write_held);
+    bready_stall = 100;
+    if (write_held) begin
+      axi_start_write(REG_DATA3, 32'(rng.next()), 4'hf);
+      while (aw_pend || w_pend || !b_shown)
+        @(step_done);
+    end else begin
+      ar_pend = 1'b1;
+      ar_addr = REG_STATUS;
+      while (ar_pend || !axi_rvalid)
+        @(step_done);
+    end
+  endtask
+
+  task automatic wait_command_done();
+    int unsigned start;
+    start = cycle;
+    while (intent_active || cmd_active) begin
+      @(step_done);
+      if (cycle - start > AXI_TIMEOUT) begin
+        fail("the held COMMAND write never completed");
+        break;
+      end
+    end
+  endtask
+
+  // One COMMAND held behind an untaken response across a core reset. In a split case one half of the
+  // write is offered only after the reset has begun, so the handshake completes after STATUS.READY and the
+  // command runs as a fresh one.
+  task automatic held_case(bit write_held, take_t take, bit [31:0] word, bit [127:0] value, descriptor_t frame,
+                           split_t split);
+    int unsigned count_before;
+    int unsigned hold;
+    int unsigned take_at;
+    bit runs;
+    bit early;
+    string name;
+    lookup_t l;
+
+    runs = split != SPLIT_NONE;
+    name = $sformatf("COMMAND 0x%08h behind a held read response", word);
+    if (write_held)
+      name = $sformatf("COMMAND 0x%08h behind a held write response", word);
+    case (take)
+      TAKE_AFTER_READY: name = {name, ", taken after STATUS.READY"};
+      TAKE_IN_RESET: name = {name, ", taken in the reset"};
+      default: name = {name, ", taken in the initialization"};
+    endcase
+    if (split == SPLIT_DATA_LATE)
+      name = {name, ", data offered after the reset began"};
+    else if (split == SPLIT_ADDRESS_LATE)
+      name = {name, ", address offered after the reset began"};
+    idle_percent = rng.below(40);
+    gen_mode = GEN_RANDOM;
+    wait_cycles(10 + rng.below(20));
+
+    // Staging words and the response held in front
+    if (word[25:24] == OP_WRITE)
+      set_staging(value, table_words(word[18:16]));
+    hold_response(write_held);
+
+    // The COMMAND write, or its first half, under descriptors on every edge. A command that reached the core
+    // would then force its slot with in_ready low, which the slot tracking reports.
+    gen_mode = GEN_FILL;
+    count_before = cmd_count;
+    issue_command(word);
+    if (split == SPLIT_DATA_LATE) begin
+      w_delay = 40;
+      while (aw_pend)
+        @(step_done);
+    end else if (split == SPLIT_ADDRESS_LATE) begin
+      aw_delay = 40;
+      while (w_pend)
+        @(step_done);
+    end else begin
+      wait_command_accepted(count_before);
+      if (write_held ? writes.size() != 2 : (reads.size() != 1 || writes.size() != 1))
+        fail($sformatf("bench: %s is not held behind the response", name));
+    end
+
+    // Core reset alone, the response taken in it or after it
+    wait_cycles(2 + rng.below(6));
+    #(period_ns * (0.05 + 0.1 * rng.below(4)));
+    hold = 4 + rng.below(6);
+    take_at = rng.below(hold);
+    core_reset_assert();
+    for (int i = 0; i < hold; i++) begin
+      if (take == TAKE_IN_RESET && i == take_at)
+        bready_stall = 0;
+      @(step_done);
+    end
+    core_reset_release();
+    if (take == TAKE_IN_INIT) begin
+      take_at = 5 + rng.below(240);
+      for (int i = 0; i < take_at && core_state != CORE_UP; i++)
+        @(step_done);
+      if (core_state == CORE_UP)
+        fail($sformatf("bench: in_ready rose before the response could be taken in the initialization (%s)",
+                       name));
+      bready_stall = 0;
+    end
+    if (take == TAKE_AFTER_READY) begin
+      if (!runs) begin
+        ar_pend = 1'b1;
+        ar_addr = REG_STATUS;
+      end
+      wait_core_up();
+      wait_cycles(rng.below(48));
+      bready_stall = 0;
+    end
+    wait_command_done();
+    while (ar_pend || reads.size() > 0)
+      @(step_done);
+    if (!runs && core_state == CORE_UP)
+      wait_cycles(COMMAND_FORCED_SLOT + 4);
+    gen_mode = GEN_RANDOM;
+    if (take == TAKE_AFTER_READY && !runs)
+      first_access_after_ready("a STATUS read offered beside the held COMMAND", last_read_accept);
+    if (runs)
+      first_access_after_ready("the second half of a COMMAND write offered in the core reset", last_write_accept);
+    if (cmd_last_resp != (runs ? RESP_OKAY : RESP_SLVERR))
+      fail($sformatf("%s: bresp %0d", name, cmd_last_resp));
+    $display("held command: %s, core_rst_n low for %0d edges: bresp %0d", name, core_rise_cycle - core_fall_cycle,
+             cmd_last_resp);
+
+    // The entry as the initialization left it, or as the fresh command wrote it
+    early = core_state != CORE_UP;
+    read_entry(word[18:16], word[11:0]);
+    if (early)
+      first_access_after_ready("the first COMMAND after the core reset", last_write_accept);
+    if (runs && word[25:24] == OP_WRITE) begin
+      if (stage[62:0] != value[62:0])
+        fail($sformatf("%s: entry reads 0x%016h", name, stage[63:0]));
+    end else if (stage[63:0] != 64'd0) begin
+      fail($sformatf("%s: entry reads 0x%016h, not zero after the initialization", name, stage[63:0]));
+    end
+
+    // Frames on the entry
+    l = model.classify(frame);
+    if (!runs && (l.out.source == 3'd0 || l.out.source == 3'd3))
+      fail($sformatf("bench: the model gives a frame on a zeroed entry source %0d (%s)", l.out.source, name));
+    for (int i = 0; i < 4; i++) begin
+      frame.len = 14'(rng.next());
+      frame.meta = 91'(rng.wide());
+      send(frame);
+      idle(rng.below(2));
+    end
+    wait_stream_empty();
+    check_read(REG_COMMAND);
+    check_read(REG_STATUS);
+  endtask
+
+  task automatic test_held_command();
+    bit [47:0] mac;
+    bit [63:0] mac_value;
+    bit [31:0] mac_write;
+    key_t key;
+    int way;
+    bit [31:0] xlate_write;
+    bit [63:0] xlate_value;
+    descriptor_t mac_frame;
+    descriptor_t xlate_frame;
+
+    // MAC entry at way 1 row 0 (index 0x100), translation entry in a random way
+    mac = find_mac(1, 8'h00, {8'h02, 40'(rng.next())});
+    mac_value = mac_entry(1'b1, mac, 12'(1 + rng.below(4094)));
+    mac_write = command_word(TABLE_MAC, OP_WRITE, 12'h100);
+    mac_frame = random_descriptor();
+    mac_frame.port = 5'(rng.below(31));
+    mac_frame.smac = mac;
+    make_untagged(mac_frame);
+    mac_keys.push_back(mac);
+    key = make_key(5'(rng.below(31)), 2'd1, 12'(1 + rng.below(4094)), 12'd0);
+    way = int'(rng.below(4));
+    xlate_value = xlate_entry(1'b1, key.format, key.port, key.outer_vid, key.inner_vid, 12'(1 + rng.below(4094)),
+                              3'(rng.below(8)), 1'b1, 2'd1, 2'd0);
+    xlate_write = command_word(TABLE_XLATE, OP_WRITE, 12'(key_index(way, key)));
+    xlate_frame = frame_of(key);
+    xlate_keys.push_back(key);
+
+    // Read and write responses held, taken after STATUS.READY, in the reset and in the initialization
+    held_case(1'b0, TAKE_AFTER_READY, mac_write, 128'(mac_value), mac_frame, SPLIT_NONE);
+    held_case(1'b1, TAKE_AFTER_READY, xlate_write, 128'(xlate_value), xlate_frame, SPLIT_NONE);
+    held_case(1'b0, TAKE_IN_RESET, xlate_write, 128'(xlate_value), xlate_frame, SPLIT_NONE);
+    held_case(1'b1, TAKE_IN_RESET, mac_write, 128'(mac_value), mac_frame, SPLIT_NONE);
+    held_case(1'b0, TAKE_IN_INIT, mac_write, 128'(mac_value), mac_frame, SPLIT_NONE);
+    held_case(1'b1, TAKE_IN_INIT, xlate_write, 128'(xlate_value), xlate_frame, SPLIT_NONE);
+
+    // A MAC read held the same way leaves the staging buffer alone
+    held_case(rng.chance(50), TAKE_AFTER_READY, command_word(TABLE_MAC, OP_READ, 12'h100), 128'(mac_value), mac_frame,
+              SPLIT_NONE);
+
+    // Handshake completed after the reset: an ordinary command
+    held_case(1'b0, rng.chance(50) ? TAKE_AFTER_READY : TAKE_IN_RESET, mac_write, 128'(mac_value), mac_frame,
+              SPLIT_DATA_LATE);
+    held_case(1'b1, rng.chance(50) ? TAKE_AFTER_READY : TAKE_IN_INIT, xlate_write, 128'(xlate_value), xlate_frame,
+              SPLIT_ADDRESS_LATE);
+    drain();
+    check_parity();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "registers";
@@ -3149,6 +3361,7 @@ module vlt_tb;
       "workload": test_workload();
       "registers": test_registers();
       "reserved": test_reserved();
+      "held_command": test_held_command();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
