@@ -35,7 +35,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=counters", "+test=resolve", "+test=parity", "+test=core_reset", "+test=csr_reset",
                  "+test=random +seed=1", "+test=random +seed=3", "+test=fullrate +seed=2", "+test=workload", "+test=registers",
-                 "+test=counters +csr_phase=1", "+test=reserved", "+test=held_command"]
+                 "+test=counters +csr_phase=1", "+test=reserved"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/vlt_model.sv",

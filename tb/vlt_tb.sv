@@ -3354,7 +3354,10 @@ module vlt_tb;
       "counters": test_counters();
       "resolve": test_resolve();
       "parity": test_parity();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_held_command();
+      end
       "csr_reset": test_csr_reset();
       "random": test_random();
       "fullrate": test_fullrate();
