@@ -230,6 +230,7 @@ module load_first_miter
     `SAME(u_csr.awready_q)
     `SAME(u_csr.wready_q)
     `SAME(u_csr.arready_q)
+    `SAME(u_csr.write_overtaken)
     `SAME(command_request)
     `SAME(command_word)
     `SAME(parity_clear)
