@@ -4,7 +4,7 @@
 # round ends with an incremental route, and the next one reads a new
 # extraction. The repaired database is then timed in both modes.
 EXTRACT_LIBRARY := flow/lib/extract.tcl $(ROUTE_LIBRARY)
-REPAIR_LIBRARY := flow/lib/changed_route.tcl flow/lib/held_check.tcl flow/lib/held_reroute.tcl scripts/held_movers.py
+REPAIR_LIBRARY := flow/lib/changed_route.tcl flow/lib/spare_clocks.tcl flow/lib/held_check.tcl flow/lib/held_reroute.tcl scripts/held_movers.py
 HELD_ROUNDS ?= 20
 HELD_BLOCK_MARKERS ?= 30
 # Which nets the held rounds of the flow's own stages may route again:

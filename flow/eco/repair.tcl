@@ -1,6 +1,7 @@
 source flow/lib/flow.tcl
 source flow/lib/route.tcl
 source flow/lib/changed_route.tcl
+source flow/lib/spare_clocks.tcl
 source flow/lib/extract.tcl
 flow::threads
 
@@ -82,6 +83,7 @@ global_route -start_incremental
 set moved_sinks {}
 if {$mode eq "func"} {
   set moved_sinks [flow::reassign_clock_sinks 54]
+  lappend moved_sinks {*}[flow::move_spare_clocks 54]
 }
 
 # Nets over a slew or capacitance limit in the extracted parasitics. Unlike

@@ -2,6 +2,7 @@ source flow/lib/flow.tcl
 source flow/lib/route.tcl
 source flow/lib/extract.tcl
 source flow/lib/changed_route.tcl
+source flow/lib/spare_clocks.tcl
 flow::threads
 
 set build [flow::env BUILD]
@@ -82,6 +83,7 @@ if {$mode eq "func"} {
   # A clock pin far from its leaf buffer moves to a nearer leaf of the same
   # branch (flow/lib/changed_route.tcl).
   set moved_sinks [flow::reassign_clock_sinks 54]
+  lappend moved_sinks {*}[flow::move_spare_clocks 54]
   append_report $report {
     puts "clock pins moved to a nearer leaf: [llength $moved_sinks]"
     foreach line $moved_sinks {
