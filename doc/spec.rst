@@ -640,11 +640,16 @@ Keeping the spares
   buffer is nearest, because sign-off fails a register that no clock
   reaches (the early sign-off of attempt t14 found 114 of them). The tree
   builder never balances them, their tied data inputs start no timing
-  path, and each leaf gains at most a few pin loads. A change that needs a
-  flop on another leaf moves its clock pin there in metal.
+  path, and each leaf gains at most a few pin loads. The nearest net can be
+  a trunk net whose sinks are leaf buffers, so the repair stage moves a
+  spare flop whose clock slew at SS is over 54 ps to the nearest leaf of
+  the register tree whose buffer is at most half as far away
+  (flow/lib/spare_clocks.tcl). A change that needs a flop on another leaf
+  moves its clock pin there in metal.
 - Every spare cell and every tie net is dont_touch, so that no repair
-  resizes, buffers or removes them. The clock stage lifts it on a flop and
-  its tie net only while it moves the clock pin.
+  resizes, buffers or removes them. The clock and repair stages lift it on
+  a flop, and the clock stage on its tie net, only while they move the
+  clock pin.
 - The spares are legalized with the logic and then locked. The legalization
   of the clock, repair and ECO stages locks every cell it may not move and
   places again only those, so the spares stay locked.
