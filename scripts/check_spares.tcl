@@ -99,7 +99,7 @@ dict for {name inst} $spares {
     if {[string match TIELO* $master]} {
       if {$net eq "NULL" || [$net getName] ne "${group}_low"} { lappend wrong "$pin not on ${group}_low" }
     } elseif {[string match DFF* $master] && [$mterm getName] eq "CLK"} {
-      if {$net eq "NULL" || ([$net getName] ne "${group}_low" && ![string match clknet_*_leaf_* [$net getName]])} {
+      if {$net eq "NULL" || ([$net getName] ne "${group}_low" && ![string match clknet_*leaf_* [$net getName]])} {
         lappend wrong "$pin neither tied nor on a clock leaf"
       }
     } elseif {[$mterm getIoType] eq "INPUT"} {
