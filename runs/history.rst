@@ -205,6 +205,16 @@ the report fix of ea469bd. The one ``make signoff`` of main after 29320d4 is
 run release-1.2-c1, on the latest-first order, and none has run on the
 present default flow.
 
+Release 1.4
+-----------
+
+Release 1.4 is the first ``make signoff`` of main's RTL after release 1.2:
+the reserved VID rule, which release 1.3 took in metal alone, and the
+slave's answer to a command held across a core reset. Its run began at
+a070f72 and was taken forward to f155bc1, with make redoing only the
+stages whose inputs changed (release-1.4.rst, Release run). Release 1.3's
+metal-only ECO left main's build with it, and runs at 381018e.
+
 Build times
 -----------
 
@@ -236,6 +246,10 @@ Build times
      - the machine of release-1.1-r2, beside CI and probes
      - stopped after the sign-off of ``vlt``
      - 2 h 13 min, 23.7 CPU hours
+   * - release-1.4
+     - beside short bench runs, then CI
+     - over four commits (release-1.4.rst)
+     - 58 min, 10.3 CPU hours
 
 Where the routed database was the same, the router's iterations were the
 same too, and the pace is mostly a matter of machine and load. The M2 markers at the cells'

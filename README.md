@@ -36,11 +36,14 @@ each release was built, and every attempt on the way, is told in runs/
 | 1.2 | ad64e80 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`; `--release` passed | release-1.2, fifth release run | As `vlt`; every spare as placed |
 | 1.3 | 381018e | `vlt_meco` | `SIGNOFF PASS vlt_meco: 30 passed; not applicable: antenna, rebuilt, levels, faults` from one `make meco` (fresh clone, empty build folder, 08:45 to 12:02); `--release`, `--record` and `make views-meco` not finished at landing | release-1.3 | Frames with the reserved VID 0xFFF dropped, in metal and vias alone on release 1.2's `vlt_eco` |
 
-Release 1.2's `vlt` and `vlt_eco` are signed off only at commit ad64e80.
-Main's later commits hold release 1.3's RTL (the reserved VID rule): their
-`make signoff` builds a block that no release ships, and `make ci` tests
-the new RTL. At release 1.3's commit, `vlt` and `vlt_eco` are therefore
-release 1.2's levels, and `make meco` rebuilds them from commit ad64e80.
+Release 1.4 builds `vlt` and `vlt_eco` through the whole flow from main's
+RTL, which holds the reserved VID rule and the slave's mend for a command
+held across a core reset (the interface note, Core reset alone), so both
+are in the base layers. No metal-only level follows release 1.4: release
+1.3's metal-only ECO (scripts/meco.mk, flow/meco/, scripts/meco_cones.py,
+signoff/vlt_meco.toml) stays in the tree outside the build and CI, and runs
+at release 1.3's commit 381018e (`make meco` there). Release 1.2's `vlt`
+and `vlt_eco` are signed off only at commit ad64e80.
 
 Release 1.1 against release 1.2, from sign-off's report of each level
 (runs release-1.1-r2 and release-1.2's fifth release run; slacks in ps):
@@ -84,12 +87,12 @@ Release 1.1 against release 1.2, from sign-off's report of each level
 ### Closed
 
 - Specification, interface and integration notes (doc/), with the review table giving a test or run for each serious finding (doc/design_review.rst).
-- RTL of releases 1.0 to 1.2 frozen at commit 8177146; release 1.3's reserved VID rule on main (the interface note, Drop).
+- RTL of releases 1.0 to 1.2 frozen at commit 8177146; release 1.4's RTL on main, with the reserved VID rule (the interface note, Drop) and the slave's answer to a command held across a core reset (the interface note, Core reset alone).
 - Reference model and self-checking bench; coverage 99.7% of lines and 99.5% of branches, no exclusion; the one surviving mutant proved equivalent by `make formal`. The bench's power-up fault is mended, with a late synchronizer as its negative case in CI; signoff/pending holds no bench fault.
 - Scan (16 chains), shift and four-state reset simulations with negative tests, in CI on the placed netlist and in `make signoff` on the final one.
 - Power grid with its floorplan and supply checks; flow timing equal to sign-off's.
 - Post-route repair with held rounds; the kit update and its ECO checks; spare cells with `make check-spares` and its bad cases.
-- Hand-off views of each level (`make views`, `make views-eco`, `make views-meco`), listed miss above.
+- Hand-off views of each level (`make views`, `make views-eco`, and `make views-meco` at release 1.3's commit), listed miss above.
 
 ## Verification
 
@@ -143,14 +146,14 @@ build folder:
     git checkout b26fcc6 && make signoff    # release 1.0
     git checkout 29320d4 && make signoff    # release 1.1
     git checkout ad64e80 && make signoff    # release 1.2 (branch release-1.2, merged into main)
-    git checkout <release 1.3> && make meco # release 1.3: rebuilds release 1.2 from ad64e80, then the metal-only ECO
+    git checkout 381018e && make meco       # release 1.3: rebuilds release 1.2 from ad64e80, then the metal-only ECO
+    git checkout f155bc1 && make signoff    # release 1.4
 
 A clone does not carry the tags `v1.0`, `v1.1` and `v1.2`, which were set
-in other clones, so the commits above are the record. Main's head holds
-release 1.3's RTL (the reserved VID rule), so `make signoff` and `make ci`
-on main build and test the new function, not release 1.2's; `make meco`
-builds release 1.2 from its commit under build/base and takes the new rule
-into it in metal alone. Run alone, a whole `make
+in other clones, so the commits above are the record. At release 1.3's
+commit, `make meco` builds release 1.2 from its commit under build/base and
+takes the reserved VID rule into it in metal alone; main's Makefile no
+longer includes it. Run alone, a whole `make
 signoff` took 2 h 16 min in release 1.2's run (fifth release run), 2 h 25
 min at commit 22cd810 and 2 h 18 min in run release-1.1-r1, with 44 and 48 min of detailed route on 12 threads. Run
 release-1.1-r2 took 4 h 40 min on a slower machine, 1 h 45 min of it in the
@@ -186,9 +189,8 @@ Other targets:
 | `make eco` | the kit-update ECO of build/vlt/6_final.odb into build/vlt_eco, with `make check-eco`, `make test-check-eco` and `make signoff-eco` |
 | `make views` | GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist and SDCs of build/vlt, each corner in a session of its own, under build/vlt/views with a manifest |
 | `make views-eco` | the same for the ECO database with the updated kit, under build/vlt_eco/views |
-| `make views-meco` | the same for the metal-only ECO's database with the updated kit, under build/vlt_meco/views |
 | `make check-views`, `make test-check-views` | the views' check and its bad cases |
-| `make meco` | release 1.3's metal-only ECO: release 1.2 built from `MECO_BASE_COMMIT` under build/base (`make meco-base`), its cells compared with eco/base_cells.sha256, the new RTL synthesized, the cone compare, the patch mapped on the spare types, placed on the nearest spares and routed with every other net held, then `make meco-reports` (timing, masks changed, picture), `make check-meco`, `make meco-sim` and `make signoff-meco` under build/vlt_meco |
+| `make meco` (at release 1.3's commit only) | release 1.3's metal-only ECO: release 1.2 built from `MECO_BASE_COMMIT` under build/base (`make meco-base`), its cells compared with eco/base_cells.sha256, the new RTL synthesized, the cone compare, the patch mapped on the spare types, placed on the nearest spares and routed with every other net held, then `make meco-reports` (timing, masks changed, picture), `make check-meco`, `make meco-sim` and `make signoff-meco` under build/vlt_meco |
 
 ## Tools
 
