@@ -374,6 +374,11 @@ history.rst.
 CI on a clean clone
 -------------------
 
+``.ci/run`` on a fresh clone of commit f155bc1 with an empty HOME and the
+locked limits beside it passed all twelve steps (``ci: 12 passed, 0
+failed``) in 13 minutes, 01:54 to 02:07 on 2026-12-25, beside release 1.4's
+ECO; the function step's lock check passed (2 of 2).
+
 ``.ci/run`` on a fresh clone of commit b87640a with an empty HOME passed all
 twelve steps (``ci: 12 passed, 0 failed``) in 16 minutes, 09:18 to 09:34 on
 2026-12-24, beside release 1.3's run and release 1.2's release steps.

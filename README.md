@@ -71,7 +71,11 @@ Release 1.1 against release 1.2, from sign-off's report of each level
 ### Open
 
 - Release 1.1's clock tree targets are missed, with their best figures: skew SS / FF 98.4 / 69.7 ps against 40 / 25 (best 60.8 / 53.1 extracted), mean insertion 365.9 against 300 ps (best 369.1), hold buffers 1,841 against 1,000 (best 1,431 routed), setup +25.8 / +18.1 against +30 / +20 ps (best +31.6), clock power 4.59 against below 4.59 mW (signoff/pending `clock_tree:*`, runs/clock-trees.rst).
-- Release 1.2 misses two tree targets that release 1.1 met, at spare flops hung on the leaves: clock slew 65.4 ps at SS against 60, and the trees' means 16.3 ps apart at SS against 15 (runs/release-1.2.rst, Release run).
+- Release 1.2 misses two tree targets that release 1.1 met, at spare flops hung on the leaves: clock slew 65.4 ps at SS against 60, and the trees' means 16.3 ps apart at SS against 15 (runs/release-1.2.rst, Release run). Release 1.4's `vlt` meets both (56.0 ps, 8.1 ps).
+- The clock stage hangs a spare flop on the nearest `core_clk` net, which can be a trunk net; the repair stage moves those whose clock slew at SS is over 54 ps to a register leaf, and three with no leaf within half their distance stay on trunks at 55.0 to 64.4 ps at SS (under 60 ps at TT). The clock stage itself is not mended, since that would redo the tree and the route (runs/release-1.4.rst).
+- Release 1.4's `--release`, `--record` and `make views`/`make views-eco` were not run; release 1.3's `--release`, `--record` and `make views-meco` were never finished either.
+- Three hand-made mutants of the slave's `write_overtaken` flop survive the bench; they are argued, not proved, to be equivalent (runs/release-1.4.rst).
+- The spare check's rule for a spare flop's clock (tied or on a clock leaf) has no bad case that is seen to fail.
 - The SDC views of release 1.2 fail the project's own check, against its bar of 1.0 ps: `vlt` by 1.047 ps, `vlt_eco` by 1.388 ps; check_views.py passes on all 11 views of each (runs/release-1.2.rst, Release steps of release 1.2).
 - Setup at SS is limited by the command-index fan-out through two buffer levels of about 20 loads each (runs/release-1.2.rst, Fifth release run; `clock_tree:setup_margin`).
 - The macros lead the `core_clk` register mean by 36.6 to 86.0 ps at SS, against a planned 60 ps (runs/release-1.1-r2.rst, Figures of vlt).
@@ -82,7 +86,7 @@ Release 1.1 against release 1.2, from sign-off's report of each level
 - Latest-leaf-first stitching (`SCAN_BY_LATENCY=1`) failed sign-off in run release-1.2-c1, causes not analysed; leaf-per-chain stitching (`SCAN_BY_LEAF=1`) was never routed (runs/history.rst).
 - The worst clock slew at global route moves between runs on one tree, not looked into (runs/clock-trees.rst, Attempt t12).
 - Why release 1.1's `--record` renewed four `vlt` rows in their last digits was not looked into (runs/release-1.1-r2.rst, Verdicts).
-- `.ci/run` passed on a fresh clone of commit b87640a with an empty HOME (`ci: 12 passed, 0 failed`, 16 min beside other runs); later commits change documents, records and a report script that CI does not run (runs/index.rst, CI on a clean clone).
+- `.ci/run` passed on a fresh clone of commit f155bc1 with an empty HOME and the locked limits beside it (`ci: 12 passed, 0 failed`, 13 min beside release 1.4's ECO); later commits change only documents and run records (runs/index.rst, CI on a clean clone).
 
 ### Closed
 
