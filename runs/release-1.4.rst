@@ -119,14 +119,15 @@ Three faults stopped the run on the way
    fail slew/func/TT | 63.307 ps (at most 60), spare_g41_dff_1/CLK; 2 of 7764 pins over
    SIGNOFF FAIL vlt (not signed off): 28 passed; failed: clocks
 
-  The clock stage hangs each spare flop on the nearest ``core_clk`` net,
-  and for spare_g41 that was the trunk net clknet_3_6__leaf_core_clk_regs,
-  whose sinks are eight leaf buffers, 35 um from its driver. The repair's
-  move of far clock pins looks only for a sibling leaf buffer and found
-  none for nine spare flops (FLW-0152, 55.0 to 73.2 ps at SS). Since a
-  spare flop starts and ends no path, the repair now moves such a pin to
-  the nearest leaf of the register tree whose buffer is at most half as
-  far away (flow/lib/spare_clocks.tcl, 5f1a918). It moved six:
+The clock stage hangs each spare flop on the nearest ``core_clk`` net,
+and for spare_g41 that was the trunk net clknet_3_6__leaf_core_clk_regs,
+whose sinks are eight leaf buffers, 35 um from its driver. The repair's
+move of far clock pins looks only for a sibling leaf buffer and found
+none for nine spare flops (FLW-0152, 55.0 to 73.2 ps at SS). Since a
+spare flop starts and ends no path, the repair now moves such a pin to
+the nearest leaf of the register tree whose buffer is at most half as
+far away (flow/lib/spare_clocks.tcl, 5f1a918). It moved six:
+
 
 .. code-block:: text
 
@@ -137,14 +138,107 @@ Three faults stopped the run on the way
    spare_g41_dff_0/CLK (73.1 ps, 38.0 um from its driver) to clknet_leaf_21_core_clk_regs, 8.5 um
    spare_g41_dff_1/CLK (73.2 ps, 39.2 um from its driver) to clknet_leaf_21_core_clk_regs, 9.7 um
 
-  spare_g20_dff_0 and spare_g29 (55.0 to 64.4 ps at SS) had no register
-  leaf within half their distance and stay where they are. The worst clock
-  slew at TT fell from 63.3 to 50.1 ps. The proper place for this is the
-  clock stage, which should hang spare flops on register leaves only; that
-  change would redo the tree and the route, and was not made here.
+spare_g20_dff_0 and spare_g29 (55.0 to 64.4 ps at SS) had no register
+leaf within half their distance and stay where they are. The worst clock
+slew at TT fell from 63.3 to 50.1 ps. The proper place for this is the
+clock stage, which should hang spare flops on register leaves only; that
+change would redo the tree and the route, and was not made here.
+
 - The spare check (``make reports``) took ``clknet_*_leaf_*`` for a clock
   leaf, which matches the trunk nets and not the register leaves
   (``clknet_leaf_21_core_clk_regs``), so it failed on the six moved pins.
   Its pattern is now ``clknet_*leaf_*`` (f155bc1). No bad case of the
   spare check puts a spare flop's clock on a data net, so that part of the
   check has not been seen to fail on a bad input.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS vlt: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   FAIL  routing      5 of 6 items passed
+           fail rules/Corner_Spacing/M2: 1 in .../signoff/vlt_eco/routing/violations.txt: _30839_ and net5743 at 9.877 50.625 um
+   record: eco_changed_pct | 0.124, recorded as 0.1729 (within 0.00346)
+   SIGNOFF FAIL vlt_eco (not signed off): 27 passed; failed: routing, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in the release clone because no locked
+limits lay beside it; CI's function step compared them at f155bc1 and
+passed (2 of 2).
+
+The ECO (f155bc1): swap 01:33 (0 banned instances), functional repair to
+01:54 with one more spare flop clock moved (spare_g50_dff_1, 54.0 ps at SS,
+to clknet_leaf_48_core_clk_regs), then its held rounds, which went 58, 57,
+34, 33, 27, 5, 6, 7, 2, 2, 1 and then one marker in every round from 12 to
+21, always the same M2 corner-spacing pair. The rounds then stopped as the
+flow allows (``held_fix: markers are left after 20 rounds; sign-off's
+routing and DRC checks judge them``), and sign-off's routing check failed
+on that marker. The record check also failed, on the ECO's change figure,
+which a new layout moves by more than the record's 2%; ``--record`` was not
+run, since the level is not signed off. The marker was not mended in this
+session: a scripted stage that frees the wires near it and routes them
+again, on the shift repair's database, and then the finish and sign-off
+again, are the next step.
+
+Figures, from sign-off's report of each level (slacks in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``vlt``
+     - ``vlt_eco`` (FAIL)
+   * - Setup func SS / FF
+     - +30.2 / +308.7
+     - +9.3 / +304.0
+   * - Hold func SS / FF
+     - +25.4 / +6.3
+     - +21.5 / +4.7
+   * - Hold shift SS / FF
+     - +17.8 / +6.3
+     - +19.2 / +4.7
+   * - Power / clock power
+     - 109.84 / 4.57 mW
+     - 110.11 / 4.65 mW
+   * - Cell area, wire length
+     - 6,248.2 um2, 464,240 um
+     - 6,249.4 um2, 464,320 um
+   * - Clock slew at TT
+     - 50.1 ps
+     - 52.4 ps
+   * - Spares
+     - 59 groups, 1,062 cells, 2.18%, 15.34 um
+     - all as placed
+   * - ECO change
+     - -
+     - 0.124%, 0 banned cells
+
+The clock report of ``vlt`` (make reports): core_clk skew 100.8 / 67.2 ps
+at SS / FF (targets 40 / 25, missed), mean insertion 385.1 ps at SS (300,
+missed), the two trees' means 8.1 ps apart at SS (15, met), clock slew at
+any sink 56.0 ps at SS (60, met), 1,748 hold buffers.
+
+Worst paths, from sign-off's timer reports
+(build/signoff/LEVEL/timing/MODE/CORNER):
+
+.. code-block:: text
+
+   vlt      func  SS setup: command_index[4]_reg -> u_etype.g_entry[27].u_gate.u_icg, slack 0.0302 ns
+   vlt      func  SS hold:  u_etype.entry[478]_reg -> s4_desc[230]_reg, slack 0.0254 ns
+   vlt      func  FF hold:  u_etype.entry[408]_reg -> u_etype.entry[586]_reg, slack 0.0063 ns
+   vlt      shift SS hold:  scan_in[3] -> result[123]_reg, slack 0.0178 ns
+   vlt_eco  func  SS setup: s3_desc[220]_reg -> u_resolve.xlate_vid[7]_reg, slack 0.0093 ns
+   vlt_eco  func  SS hold:  staging_data[114]_reg -> command_data[114]_reg, slack 0.0215 ns
+   vlt_eco  func  FF hold:  in_port[1] -> s1_desc[236]_reg, slack 0.0047 ns
+   vlt_eco  shift SS hold:  scan_in[3] -> result[123]_reg, slack 0.0192 ns
+
+.. figure:: img/release-1.4.png
+
+   The routed ``vlt`` of this run before repair (build/vlt/reports/5_route.png).
+
+Not run
+-------
+
+- ``--release`` and ``--record`` of either level, and ``make views`` and
+  ``make views-eco``.
+- The scripted mend of the ECO's marker, and a new sign-off of ``vlt_eco``.

@@ -27,7 +27,7 @@ each release was built, and every attempt on the way, is told in runs/
 (runs/index.rst lists the runs, runs/history.rst the releases).
 
 | Release | Commit | Level | Verdict | Run | What it changed |
-|---|---|---|---|---|---|
+|---|---|---|---|---|---|---|---|
 | 1.0 | b26fcc6 | `vlt` | `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | release-1.0, release-eco | First closure |
 | 1.0 | b26fcc6 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release-eco | Kit-update ECO: banned cells removed, 10% more wire capacitance on M1 to M7 |
 | 1.1 | 29320d4 | `vlt` | `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | release-1.1-r2 | Release 1.0's databases from one `make signoff` at one commit; SDC views; clock report as sign-off measures. Its clock tree targets were missed |
@@ -35,6 +35,8 @@ each release was built, and every attempt on the way, is told in runs/
 | 1.2 | ad64e80 | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; `--release` passed | release-1.2, fifth release run | 57 spare groups (1,026 cells); the bench's power-up fault mended; held rounds that check each routed wire. RTL as release 1.1 |
 | 1.2 | ad64e80 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`; `--release` passed | release-1.2, fifth release run | As `vlt`; every spare as placed |
 | 1.3 | 381018e | `vlt_meco` | `SIGNOFF PASS vlt_meco: 30 passed; not applicable: antenna, rebuilt, levels, faults` from one `make meco` (fresh clone, empty build folder, 08:45 to 12:02); `--release`, `--record` and `make views-meco` not finished at landing | release-1.3 | Frames with the reserved VID 0xFFF dropped, in metal and vias alone on release 1.2's `vlt_eco` |
+| 1.4 | f155bc1 | `vlt` | `SIGNOFF PASS vlt: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels` (lock N/A only because the release clone had no locked limits beside it; CI's lock check passed at f155bc1) | release-1.4 | Main's RTL through the whole flow: the reserved VID rule in the base layers, and a command held across a core reset answered SLVERR; spare flop clocks moved off trunk nets |
+| 1.4 | f155bc1 | `vlt_eco` | `SIGNOFF FAIL vlt_eco (not signed off): 27 passed; failed: routing, record` (one M2 corner-spacing marker; the ECO change figure 0.124% against the recorded 0.1729%) | release-1.4 | Kit-update ECO of release 1.4's `vlt`. **Not signed off** |
 
 Release 1.4 builds `vlt` and `vlt_eco` through the whole flow from main's
 RTL, which holds the reserved VID rule and the slave's mend for a command
@@ -45,31 +47,34 @@ signoff/vlt_meco.toml) stays in the tree outside the build and CI, and runs
 at release 1.3's commit 381018e (`make meco` there). Release 1.2's `vlt`
 and `vlt_eco` are signed off only at commit ad64e80.
 
-Release 1.1 against release 1.2, from sign-off's report of each level
-(runs release-1.1-r2 and release-1.2's fifth release run; slacks in ps):
+Releases 1.1, 1.2 and 1.4, from sign-off's report of each level (runs
+release-1.1-r2, release-1.2's fifth release run and release-1.4; slacks in
+ps). Release 1.4's `vlt_eco` failed sign-off, so its column is not a
+signed-off result:
 
-| Figure | Target (specification) | 1.1 `vlt` | 1.2 `vlt` | 1.1 `vlt_eco` | 1.2 `vlt_eco` |
-|---|---|---|---|---|---|
-| Setup func SS / FF | met | +25.8 / +327.5 | +24.0 / +309.4 | +18.1 / +323.5 | +12.8 / +305.0 |
-| Hold func SS / FF | met | +24.4 / +5.2 | +21.5 / +5.0 | +25.1 / +5.6 | +20.3 / +6.3 |
-| Setup shift SS / FF | met | +3,637.4 / +3,771.8 | +3,620.0 / +3,758.5 | +3,624.4 / +3,762.9 | +3,617.4 / +3,755.9 |
-| Hold shift SS / FF | met | +7.2 / +5.2 | +9.8 / +5.0 | +10.5 / +5.6 | +8.2 / +6.3 |
-| Hold buffers (clock report) | release 1.1's own target 1,000 | 1,841 | 1,802 | - | none added by the ECO |
-| Placed logic cells | at most 72,000 cells (locked) | 40,084 | 41,065 | 40,095 | 41,072 (7 added, 64 resized) |
-| Cell area | | 6,114.3 um2 | 6,240.8 um2 | 6,115.5 um2 | 6,241.5 um2 |
-| Utilization (macros, taps, logic) | 56% at the start | 60.3% | 60.7% | 60.3% | 60.7% |
-| Power / clock power | own budget 167 mW | 109.70 / 4.59 mW | 109.75 / 4.60 mW | 109.97 / 4.68 mW | 110.03 / 4.70 mW |
-| Wire length | | 456,210 um | 457,772 um | 456,295 um | 457,838 um |
-| Static IR drop, worse rail | 3% | 1.18% | 1.18% | 1.18% | 1.18% |
-| SLVT share of logic cells | at most 32% | 0.2% | 0.3% | not reported | not reported |
-| Clock slew at a sink, TT | 60 ps | 40.0 ps | 54.6 ps | 42.1 ps | 56.2 ps |
-| Spares | 1 to 3% of cell area, every register within 20 um | none | 57 groups, 1,026 cells, 131.3 um2 (2.10%), largest distance 15.34 um | none | all 1,026 as placed |
-| ECO change, banned cells | under 8%, none | - | - | 0.12%, 0 | 0.17%, 0 |
-| Outline | 1.6:1, at most 30,584 um2 | 221.238 x 138.240 um | same | same | same |
-| Throughput, latency | 1.06 G descriptors/s, 12 cycles | 1.0604, 8 cycles | same RTL | same | same |
+| Figure | Target (specification) | 1.1 `vlt` | 1.2 `vlt` | 1.4 `vlt` | 1.1 `vlt_eco` | 1.2 `vlt_eco` | 1.4 `vlt_eco` (FAIL) |
+|---|---|---|---|---|---|---|---|
+| Setup func SS / FF | met | +25.8 / +327.5 | +24.0 / +309.4 | +30.2 / +308.7 | +18.1 / +323.5 | +12.8 / +305.0 | +9.3 / +304.0 |
+| Hold func SS / FF | met | +24.4 / +5.2 | +21.5 / +5.0 | +25.4 / +6.3 | +25.1 / +5.6 | +20.3 / +6.3 | +21.5 / +4.7 |
+| Setup shift SS / FF | met | +3,637.4 / +3,771.8 | +3,620.0 / +3,758.5 | +3,461.3 / +3,682.2 | +3,624.4 / +3,762.9 | +3,617.4 / +3,755.9 | +3,437.5 / +3,667.0 |
+| Hold shift SS / FF | met | +7.2 / +5.2 | +9.8 / +5.0 | +17.8 / +6.3 | +10.5 / +5.6 | +8.2 / +6.3 | +19.2 / +4.7 |
+| Hold buffers (clock report) | release 1.1's own target 1,000 | 1,841 | 1,802 | 1,748 | - | none added by the ECO | not read here |
+| Placed logic cells | at most 72,000 cells (locked) | 40,084 | 41,065 | 41,128 | 40,095 | 41,072 (7 added, 64 resized) | not read here |
+| Cell area | | 6,114.3 um2 | 6,240.8 um2 | 6,248.2 um2 | 6,115.5 um2 | 6,241.5 um2 | 6,249.4 um2 |
+| Utilization (macros, taps, logic) | 56% at the start | 60.3% | 60.7% | 60.7% | 60.3% | 60.7% | not read here |
+| Power / clock power | own budget 167 mW | 109.70 / 4.59 mW | 109.75 / 4.60 mW | 109.84 / 4.57 mW | 109.97 / 4.68 mW | 110.03 / 4.70 mW | 110.11 / 4.65 mW |
+| Wire length | | 456,210 um | 457,772 um | 464,240 um | 456,295 um | 457,838 um | 464,320 um |
+| Static IR drop, worse rail | 3% | 1.18% | 1.18% | 1.18% | 1.18% | 1.18% | not read here |
+| SLVT share of logic cells | at most 32% | 0.2% | 0.3% | 0.6% | not reported | not reported | not read here |
+| Clock slew at a sink, TT | 60 ps | 40.0 ps | 54.6 ps | 50.1 ps | 42.1 ps | 56.2 ps | 52.4 ps |
+| Spares | 1 to 3% of cell area, every register within 20 um | none | 57 groups, 1,026 cells, 131.3 um2 (2.10%), largest distance 15.34 um | 59 groups, 1,062 cells, 135.9 um2 (2.18%), largest distance 15.34 um | none | all 1,026 as placed | all 1,062 as placed |
+| ECO change, banned cells | under 8%, none | - | - | - | 0.12%, 0 | 0.17%, 0 | 0.12%, 0 |
+| Outline | 1.6:1, at most 30,584 um2 | 221.238 x 138.240 um | same | same | same | same | same |
+| Throughput, latency | 1.06 G descriptors/s, 12 cycles | 1.0604, 8 cycles | same RTL | 1.0604, 8 cycles | same | same | same |
 
 ### Open
 
+- Release 1.4's `vlt_eco` is not signed off: `SIGNOFF FAIL vlt_eco: 27 passed; failed: routing, record`. One corner-spacing marker on M2 between `_30839_` and net5743 at (9.877, 50.625) um survived all 20 held rounds of the ECO's functional repair, and the record check fails on the ECO change figure (0.124% against the recorded 0.1729%), which a `--record` of a signed-off run would renew (runs/release-1.4.rst). Until it is mended, release 1.2's `vlt_eco` (ad64e80) and release 1.3's `vlt_meco` (381018e) remain the signed-off kit-updated levels, and neither carries the mend of the held command.
 - Release 1.1's clock tree targets are missed, with their best figures: skew SS / FF 98.4 / 69.7 ps against 40 / 25 (best 60.8 / 53.1 extracted), mean insertion 365.9 against 300 ps (best 369.1), hold buffers 1,841 against 1,000 (best 1,431 routed), setup +25.8 / +18.1 against +30 / +20 ps (best +31.6), clock power 4.59 against below 4.59 mW (signoff/pending `clock_tree:*`, runs/clock-trees.rst).
 - Release 1.2 misses two tree targets that release 1.1 met, at spare flops hung on the leaves: clock slew 65.4 ps at SS against 60, and the trees' means 16.3 ps apart at SS against 15 (runs/release-1.2.rst, Release run). Release 1.4's `vlt` meets both (56.0 ps, 8.1 ps).
 - The clock stage hangs a spare flop on the nearest `core_clk` net, which can be a trunk net; the repair stage moves those whose clock slew at SS is over 54 ps to a register leaf, and three with no leaf within half their distance stay on trunks at 55.0 to 64.4 ps at SS (under 60 ps at TT). The clock stage itself is not mended, since that would redo the tree and the route (runs/release-1.4.rst).
