@@ -95,6 +95,8 @@ signed-off result:
 
 ### Closed
 
+- A `COMMAND` accepted before a core reset and held behind an untaken response is answered SLVERR without reaching the core (rtl/vlt_csr.sv), with bench cases in the `core_reset` run that fail on the old slave; release 1.4's `vlt` carries it and is signed off.
+- Interface and integration notes state the edges of the csr reset's responses, of READY after a core reset, of service, responses and parity counts, the register map's open fields, and the skew between the clock pins that the signed-off timing covers.
 - Specification, interface and integration notes (doc/), with the review table giving a test or run for each serious finding (doc/design_review.rst).
 - RTL of releases 1.0 to 1.2 frozen at commit 8177146; release 1.4's RTL on main, with the reserved VID rule (the interface note, Drop) and the slave's answer to a command held across a core reset (the interface note, Core reset alone).
 - Reference model and self-checking bench; coverage 99.7% of lines and 99.5% of branches, no exclusion; the one surviving mutant proved equivalent by `make formal`. The bench's power-up fault is mended, with a late synchronizer as its negative case in CI; signoff/pending holds no bench fault.
