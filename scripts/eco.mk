@@ -63,13 +63,69 @@ $(ECO_BUILD)/7_3_shift.odb: $(ECO_STAMPS)/shift
 	ECO_MODE=shift REPAIR_INPUT=$(ECO_BUILD)/7_2_func.odb REPAIR_SPEF=$(ECO_BUILD)/7_2_func.spef $(ECO_REPAIR)
 	$(call held_fix,$@,$(basename $@).routed,$(ECO_BUILD)/reports/7_3_shift_drc.rpt,flow/eco/setup.tcl,$(ECO_ROUTE_OPENROAD),$(ECO_BUILD)/reports/7_3_shift.rpt,$(HELD_ONLY),$(ECO_HELD_GROW))
 
+# LEFT MARKERS
+# A stage's held rounds can end with markers left (scripts/repair.mk): in
+# release 1.4's first run the functional stage swung between two markers
+# for ten rounds, each round's route of one marker's nets leaving the
+# other (runs/release-1.4.rst). This stage checks, on the shift stage's
+# database, windows around every net that a stage or held round of the ECO
+# routed and that the database still holds (flow/eco/left_nets.tcl,
+# flow/lib/held_check.tcl). Where the nets meet others, one net of each
+# marker, the one with the fewest pins that no earlier round of this stage
+# tried, is routed again alone with every other net held
+# (flow/eco/left_route.tcl), and the check runs again on the same nets and
+# those routed here, with the route's own report, for at most LEFT_ROUNDS
+# rounds. Router violations left then fail the stage; check markers left
+# then are reported, and sign-off's routing and DRC checks judge them, as
+# after the held rounds. Where the first check passes, the stage writes the
+# shift stage's database unchanged.
+LEFT_ROUNDS ?= 6
+LEFT_LIBRARY := flow/eco/left_route.tcl flow/eco/left_nets.tcl flow/lib/held_check.tcl flow/lib/changed_route.tcl
+
+$(ECO_STAMPS)/left: FORCE | $(ECO_BUILD)/7_3_shift.odb
+	$(call stamp,$(ECO_BUILD)/7_3_shift.odb $(ECO_SETUP) $(LEFT_LIBRARY),rounds $(LEFT_ROUNDS))
+
+$(ECO_BUILD)/7_4_left.odb: $(ECO_STAMPS)/left
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	cp $(ECO_BUILD)/7_3_shift.odb $@.new
+	@out=$(ECO_BUILD)/7_4_left; rm -rf $$out; mkdir -p $$out; report=$(ECO_BUILD)/reports/7_4_left.rpt; : > $$report; \
+	cat $$(ls $(ECO_BUILD)/7_[123]_*.routed $(ECO_BUILD)/7_[123]_*_held_*/drc.routed 2>/dev/null) < /dev/null > $$out/routed_all.txt; \
+	if [ ! -s $$out/routed_all.txt ]; then echo "left markers: the ECO routed no net" | tee -a $$report; mv $@.new $@; exit 0; fi; \
+	LEFT_DATABASE=$@.new LEFT_NETS_IN=$$out/routed_all.txt LEFT_NETS_OUT=$$out/nets.txt \
+	  $(ECO_ROUTE_OPENROAD) flow/eco/left_nets.tcl > $$out/nets.log 2>&1 || { tail -20 $$out/nets.log; exit 1; }; \
+	grep '^left_nets' $$out/nets.log | tee -a $$report; \
+	round=1; drc=; \
+	while :; do \
+	  check=$$out/check_$$round; \
+	  CHECK_DATABASE=$@.new CHECK_NETS_FILE=$$out/nets.txt CHECK_DRC=$$drc CHECK_OUT=$$check CHECK_SETUP=flow/eco/setup.tcl \
+	    $(ECO_ROUTE_OPENROAD) flow/lib/held_check.tcl > $$check.log 2>&1; \
+	  if grep -q '^held_check: PASS' $$check.log; then \
+	    grep '^held_check' $$check.log | sed "s/^/round $$round: /" | tee -a $$report; break; \
+	  fi; \
+	  grep -q '^held_check: FOUND' $$check.log || { tail -20 $$check.log; exit 1; }; \
+	  grep '^held_check\|^FAIL' $$check.log | sed "s/^/round $$round: /" | tee -a $$report; \
+	  if [ $$round -gt $(LEFT_ROUNDS) ]; then \
+	    if grep -q '^FAIL router' $$check.log; then \
+	      echo "left markers: the router's violations are left after $(LEFT_ROUNDS) rounds" | tee -a $$report; exit 1; \
+	    fi; \
+	    echo "left markers: markers are left after $(LEFT_ROUNDS) rounds; sign-off's routing and DRC checks judge them" | tee -a $$report; break; \
+	  fi; \
+	  LEFT_DATABASE=$@.new LEFT_PARTNERS=$$check/partners.txt LEFT_TRIED=$$out/tried.txt \
+	    LEFT_REPORT=$$out/route_$$round.rpt LEFT_ROUTED=$$out/route_$$round.routed \
+	    $(ECO_ROUTE_OPENROAD) flow/eco/left_route.tcl > $$out/route_$$round.log 2>&1 || { tail -20 $$out/route_$$round.log; exit 1; }; \
+	  grep '^left_route' $$out/route_$$round.log | sed "s/^/round $$round: /" | tee -a $$report; \
+	  cat $$out/nets.txt $$out/route_$$round.routed | sort -u > $$out/nets_next.txt; mv $$out/nets_next.txt $$out/nets.txt; \
+	  drc=$$out/route_$$round.rpt; round=$$((round + 1)); \
+	done
+	mv $@.new $@
+
 # FINISH
 # The rows are filled again, and the database, DEF, netlist and GDS written.
-$(ECO_STAMPS)/finish: FORCE | $(ECO_BUILD)/7_3_shift.odb
-	$(call stamp,$(ECO_BUILD)/7_3_shift.odb flow/eco/finish.tcl flow/lib/stream.tcl flow/lib/extract.tcl $(LIBRARY) $(ROUTE_LIBRARY),)
+$(ECO_STAMPS)/finish: FORCE | $(ECO_BUILD)/7_4_left.odb
+	$(call stamp,$(ECO_BUILD)/7_4_left.odb flow/eco/finish.tcl flow/lib/stream.tcl flow/lib/extract.tcl $(LIBRARY) $(ROUTE_LIBRARY),)
 
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/finish
-	$(ECO_ENV) FINISH_INPUT=$(ECO_BUILD)/7_3_shift.odb $(OPENROAD) flow/eco/finish.tcl > $(ECO_LOG) 2>&1 || $(ECO_FAILED)
+	$(ECO_ENV) FINISH_INPUT=$(ECO_BUILD)/7_4_left.odb $(OPENROAD) flow/eco/finish.tcl > $(ECO_LOG) 2>&1 || $(ECO_FAILED)
 
 $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
 	@test -f $@

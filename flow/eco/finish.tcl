@@ -5,7 +5,7 @@ source flow/lib/stream.tcl
 flow::threads
 
 set build [flow::env BUILD]
-set input [flow::env FINISH_INPUT $build/7_3_shift.odb]
+set input [flow::env FINISH_INPUT $build/7_4_left.odb]
 flow::require $input
 read_db $input
 
