@@ -77,7 +77,6 @@ foreach line $lines {
   dict set this_round $key 1
   lappend chosen $best
   puts "left_route: [$best getName] ($best_pins pins) of the marker of [join [split $line "\t"] { and }]"
-  }
 }
 
 set channel [open $tried_file a]
