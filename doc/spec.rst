@@ -733,6 +733,19 @@ functional and the shift mode at SS and FF, on parasitics extracted with the
 updated rules, and routes the changed nets incrementally. Only new and
 resized cells may move.
 
+Every net that keeps its wire is held while the changed nets are routed, and
+the router keeps no corner spacing against a held wire or its patches. Each
+repair stage therefore checks windows around the nets it routed with the
+router's own check and routes the nets of each marker again, for at most 20
+held rounds (scripts/repair.mk). A last stage, left markers (7_4_left,
+scripts/eco.mk), then checks windows around every net that any stage or
+held round of the ECO routed. Where the nets meet others, it routes again,
+alone and with every other net held, one net of each marker: the one with
+the fewest pins that it has not yet tried (flow/eco/left_route.tcl). It
+runs for at most six rounds. Where its first check passes, the shift
+stage's database goes on unchanged. Markers left after the last round are
+reported, and sign-off's routing and DRC checks judge them.
+
 We count a standard-cell instance as changed when it is added, removed,
 resized (given another master, Vt swaps and the 331 twins included) or moved,
 as sign-off's frozen check counts them. The denominator is the number of
