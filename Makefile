@@ -248,9 +248,10 @@ $(BUILD)/spares.txt: $(BUILD)/3_place.odb
 check-spares: $(SPARE_DATABASE) $(SPARE_LIST)
 	CHECK_DATABASE=$< $(SPARE_CHECK)
 
-# The check must fail on a spare moved by one site, and on a register left
-# with no group within 30 um.
-SPARE_CASES := spare_moved:placement spare_far:distance
+# The check must fail on a spare moved by one site, on a register left
+# with no group within 30 um, and on a spare flop whose clock is on a data
+# net (in_valid's).
+SPARE_CASES := spare_moved:placement spare_far:distance spare_clock_data:ties
 
 test-check-spares: $(SPARE_DATABASE) $(SPARE_LIST)
 	@mkdir -p $(BUILD)/tests
