@@ -212,8 +212,12 @@ Release 1.4 is the first ``make signoff`` of main's RTL after release 1.2:
 the reserved VID rule, which release 1.3 took in metal alone, and the
 slave's answer to a command held across a core reset. Its run began at
 a070f72 and was taken forward to f155bc1, with make redoing only the
-stages whose inputs changed (release-1.4.rst, Release run). Release 1.3's
-metal-only ECO left main's build with it, and runs at 381018e.
+stages whose inputs changed (release-1.4.rst, Release run). Its ECO's
+held rounds left one corner-spacing marker, which a new last stage of the
+ECO cleared at 57f13ff by routing one net of the marker again alone
+(release-1.4.rst, The ECO's last marker); both levels then passed sign-off
+with ``--release``. Release 1.3's metal-only ECO left main's build with it,
+and runs at 381018e.
 
 Build times
 -----------

@@ -371,13 +371,13 @@ history.rst.
      - 6,241.5 um2 cells, 19 spares used
      - release-1.3
    * - release-1.4
-     - a070f72 to f155bc1 (clone)
-     - sign-off: PASS (vlt), FAIL (vlt_eco: one M2 corner-spacing marker, record)
+     - a070f72 to 57f13ff (clone)
+     - sign-off with --release: PASS (vlt, vlt_eco); vlt_eco first FAIL on one M2 corner-spacing marker, mended by the ECO's last stage
      - +30.2 ps (vlt), +9.3 ps (vlt_eco)
      - 0
      - +6.3 ps FF (vlt), +4.7 ps FF (vlt_eco)
      - 0 at global route
-     - 0 (vlt), 1 marker (vlt_eco)
+     - 0
      - 6,248.2 / 6,249.4 um2 cells
      - release-1.4
 

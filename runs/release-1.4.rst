@@ -5,7 +5,9 @@ Release 1.4 builds ``vlt`` and ``vlt_eco`` through the whole flow from
 main's RTL, which holds two changes against release 1.2's: the reserved VID
 rule (the interface note, Drop), which release 1.3 took in metal alone, and
 the mend of the slave below. Both are therefore in the base layers, and no
-metal-only level follows.
+metal-only level follows. ``vlt`` was built at f155bc1 and ``vlt_eco`` at
+57f13ff, whose only change to the build is the ECO's last stage (The ECO's
+last marker); both are signed off with ``--release`` at 57f13ff.
 
 A command held across a core reset
 ----------------------------------
@@ -175,10 +177,84 @@ flow allows (``held_fix: markers are left after 20 rounds; sign-off's
 routing and DRC checks judge them``), and sign-off's routing check failed
 on that marker. The record check also failed, on the ECO's change figure,
 which a new layout moves by more than the record's 2%; ``--record`` was not
-run, since the level is not signed off. The marker was not mended in this
-session: a scripted stage that frees the wires near it and routes them
-again, on the shift repair's database, and then the finish and sign-off
-again, are the next step.
+run then, since the level was not signed off. The next section mends the
+marker.
+
+The ECO's last marker
+---------------------
+
+The held rounds' late rounds swung between two markers. Round 20 routed
+net5743 again with ``_04260_``, ``_29968_`` and net5691, and left net5743's
+via on pin B1 of ``_58504_`` (AO221x1) at a corner of the held
+``_30839_``'s via on pin B2; round 21 routed ``_30839_`` with net5743 and
+five other nets, and left net5691 at a corner of the held ``_29968_`` at
+(23.104, 50.382) um, and so on in turn. The final DEF shows the cause:
+``_30839_``'s route to B2 ends in a min-area patch ``RECT ( -23 -9 0 9 )``
+that reaches towards B1, and the router, which holds every other net as
+special wiring, keeps no corner spacing against a held net's patch.
+
+.. figure:: img/release-1.4-marker-before.png
+
+   Before: ``_30839_`` (blue; its M3 hatched) ends on pin B2 of ``_58504_``
+   with its M2 patch to the left, at the corner of net5743 (orange) on pin
+   B1; the marker's box in red. Window 9.55 to 10.35 um by 50.35 to
+   50.95 um of the shift stage's database, finished into a folder of its
+   own; vias are not drawn (scripts/marker_image.py).
+
+.. figure:: img/release-1.4-marker-after.png
+
+   After the last stage: the same wires, with ``_30839_``'s patch on the
+   right (the final ``vlt_eco`` DEF, same window).
+
+Three reroutes were tried on copies of the shift stage's database
+(build/vlt_eco/7_3_shift.odb, 12 threads), each followed by the stage's own
+check (flow/lib/held_check.tcl) on the nets routed:
+
+.. code-block:: text
+
+   nets routed again                                     check                        time
+   14 (every net that met these in the stage's rounds)   16 markers where nets meet   under 2 min
+     and 21 more within 0.2 um of both markers
+   9 (rounds 18 and 19 together)                         3 markers (M3, M3, M4)       77 s route
+   _30839_ alone                                         PASS                         38 s route
+
+Routed alone, ``_30839_`` took the same wire with its patch on the other
+side (``RECT ( 0 -9 23 9 )``), and sign-off's routing check on that copy,
+finished by flow/eco/finish.tcl into a folder of its own, passed
+(``PASS routing 6 of 6 items``, 227 s), where the first copy (9 nets)
+failed on the same 3 markers that the project's check had found.
+
+The ECO gained a last stage, left markers (7_4_left, scripts/eco.mk,
+flow/eco/left_route.tcl and left_nets.tcl, commits 21e5987 and
+57f13ff). It checks windows around every net that any stage or held round
+of the ECO routed, routes again alone the net of each marker with the fewest pins
+that it has not yet tried, with every other net held, and checks again, for
+at most six rounds. In the release clone at that commit, after the
+functional and shift stages of f155bc1 (whose stamps did not change):
+
+.. code-block:: text
+
+   left_nets: 210 nets, 0 names no longer in the database
+   round 1: held_check: 210 nets, 1 windows, 442 markers, 1 where the nets meet others
+   round 1: FAIL Corner Spacing on M2 at 9.8690 50.6160 9.8860 50.6340: _30839_ net5743
+   round 1: left_route: _30839_ (2 pins) of the marker of _30839_ and net5743
+   round 1: left_route: 1 nets routed again, 0 violations, 37 s
+   round 2: held_check: 210 nets, 1 windows, 441 markers, 0 where the nets meet others
+   round 2: held_check: PASS
+
+The stage took 4 min. ``make signoff-eco`` then ran the finish, extraction,
+timing, ``make check-eco``, both gate-level simulations and sign-off (17 min
+in all, beside ``vlt``'s ``--release`` run):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 548 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail eco_changed_pct: 0.124, recorded as 0.1729 (within 0.00346)
+   SIGNOFF FAIL vlt_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every other figure of the level is as in the failed run above: the patch
+moved, no cell did.
 
 Figures, from sign-off's report of each level (slacks in ps):
 
@@ -187,7 +263,7 @@ Figures, from sign-off's report of each level (slacks in ps):
 
    * - Figure
      - ``vlt``
-     - ``vlt_eco`` (FAIL)
+     - ``vlt_eco`` (57f13ff, signed off; the same in the failed run)
    * - Setup func SS / FF
      - +30.2 / +308.7
      - +9.3 / +304.0
@@ -236,9 +312,64 @@ Worst paths, from sign-off's timer reports
 
    The routed ``vlt`` of this run before repair (build/vlt/reports/5_route.png).
 
+Release steps
+-------------
+
+In the release clone at 57f13ff, with the locked limits now beside it, each
+run with its own ``--out`` (7 jobs, two runs side by side):
+
+.. code-block:: text
+
+   vlt      --release   SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels            16 min
+   vlt_eco  --record    SIGNOFF PASS vlt_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+                        (16 figures written to runs/signoff.csv)                                               14 min
+   vlt_eco  --release   SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+                        (record 18 of 18 against the renewed rows)                                             18 min
+   vlt      --record    SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+                        (16 figures written to runs/signoff.csv)                                               22 min
+
+``--record`` renewed the ECO's rows from release 1.2's values: cell area
+6,249.41 um2 (was 6,241.54), ECO change 0.124% (0.1729%), hold +4.7 ps
+(+6.3), setup +9.3 ps (+12.8), power 110.112 mW (110.026), 35,706
+synthesized cells (35,657), 34,674 timed endpoints (34,670) and
+464,321 um of wire (457,838). ``vlt``'s ``--release`` run had passed its
+record check against release 1.2's rows (within 2%); its ``--record`` run
+renewed them: cell area 6,248.2 um2 (was 6,240.79), hold +6.3 ps (+5.0),
+setup +30.2 ps (+24.0), power 109.839 mW (109.753), 35,706 synthesized
+cells (35,657), 34,674 timed endpoints (34,670) and 464,243 um of wire
+(457,772).
+
+``make views`` and ``make views-eco`` (2 threads, 11 and 10 min):
+
+.. code-block:: text
+
+   vlt      check_views: PASS build/vlt/views: 11 views from build/vlt/6_final.odb (sha256 3a1225d37ffe), 655 pins alike in 6 views
+            check_sdc_views: PASS func_SS  worst setup difference 0.377 ps, worst hold difference 0.086 ps
+            check_sdc_views: PASS func_FF  worst setup difference 0.512 ps, worst hold difference 0.435 ps
+            check_sdc_views: PASS shift_SS worst setup difference 0.378 ps, worst hold difference 0.086 ps
+            check_sdc_views: PASS shift_FF worst setup difference 0.512 ps, worst hold difference 0.435 ps
+   vlt_eco  check_views: PASS build/vlt_eco/views: 11 views from build/vlt_eco/6_final.odb (sha256 567c64f9739c), 655 pins alike in 6 views
+            check_sdc_views: PASS func_SS  worst setup difference 0.449 ps, worst hold difference 0.159 ps
+            check_sdc_views: 216 failures in func_FF: worst setup difference 6.527 ps (axi_araddr[6]), worst hold difference 5.852 ps (axi_araddr[5])
+            check_sdc_views: PASS shift_SS worst setup difference 0.449 ps, worst hold difference 0.159 ps   (run by hand after the make target stopped)
+            check_sdc_views: 218 failures in shift_FF: worst setup difference 6.527 ps (axi_araddr[3]), worst hold difference 5.852 ps (axi_araddr[5])
+
+``vlt_eco``'s SDC views miss the project's bar of 1.0 ps at FF, on the
+``csr_clk`` ports alone. An SDC view names one reference register for each
+clock at both corners; the flow picks the register nearest the mean arrival
+at each corner, here staging_data[21]_reg at SS and u_csr.aw_address[10]_reg
+at FF, and the nearest register to both, staging_data[15]_reg, lies
+6.526 ps from them (views log: ``func csr_clk counts from
+staging_data[15]_reg/CLK, within 6.526 ps``). In ``vlt`` one register,
+u_csr.ar_address[8]_reg, lay within 0.091 ps of both. Why the ECO spreads
+the ``csr_clk`` arrivals so was not looked into; the views and the check
+are left as they are, and the miss is listed in the README.
+
 Not run
 -------
 
-- ``--release`` and ``--record`` of either level, and ``make views`` and
-  ``make views-eco``.
-- The scripted mend of the ECO's marker, and a new sign-off of ``vlt_eco``.
+- Release 1.3's ``--release``, ``--record`` and ``make views-meco``.
+- A proof of the three surviving hand-made mutants of ``write_overtaken``.
+  Two of them (``core_ready`` or ``core_reset`` in place of ``core_alive``)
+  differ only where the core's reset synchronizer and initialization would
+  have to be modelled as well, which the miter of ``make formal`` does not.

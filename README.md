@@ -27,7 +27,7 @@ each release was built, and every attempt on the way, is told in runs/
 (runs/index.rst lists the runs, runs/history.rst the releases).
 
 | Release | Commit | Level | Verdict | Run | What it changed |
-|---|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|
 | 1.0 | b26fcc6 | `vlt` | `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | release-1.0, release-eco | First closure |
 | 1.0 | b26fcc6 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` | release-eco | Kit-update ECO: banned cells removed, 10% more wire capacitance on M1 to M7 |
 | 1.1 | 29320d4 | `vlt` | `SIGNOFF PASS vlt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` | release-1.1-r2 | Release 1.0's databases from one `make signoff` at one commit; SDC views; clock report as sign-off measures. Its clock tree targets were missed |
@@ -35,8 +35,8 @@ each release was built, and every attempt on the way, is told in runs/
 | 1.2 | ad64e80 | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; `--release` passed | release-1.2, fifth release run | 57 spare groups (1,026 cells); the bench's power-up fault mended; held rounds that check each routed wire. RTL as release 1.1 |
 | 1.2 | ad64e80 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`; `--release` passed | release-1.2, fifth release run | As `vlt`; every spare as placed |
 | 1.3 | 381018e | `vlt_meco` | `SIGNOFF PASS vlt_meco: 30 passed; not applicable: antenna, rebuilt, levels, faults` from one `make meco` (fresh clone, empty build folder, 08:45 to 12:02); `--release`, `--record` and `make views-meco` not finished at landing | release-1.3 | Frames with the reserved VID 0xFFF dropped, in metal and vias alone on release 1.2's `vlt_eco` |
-| 1.4 | f155bc1 | `vlt` | `SIGNOFF PASS vlt: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels` (lock N/A only because the release clone had no locked limits beside it; CI's lock check passed at f155bc1) | release-1.4 | Main's RTL through the whole flow: the reserved VID rule in the base layers, and a command held across a core reset answered SLVERR; spare flop clocks moved off trunk nets |
-| 1.4 | f155bc1 | `vlt_eco` | `SIGNOFF FAIL vlt_eco (not signed off): 27 passed; failed: routing, record` (one M2 corner-spacing marker; the ECO change figure 0.124% against the recorded 0.1729%) | release-1.4 | Kit-update ECO of release 1.4's `vlt`. **Not signed off** |
+| 1.4 | 57f13ff | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels` with `--release`; `--record` renewed its rows | release-1.4 | Main's RTL through the whole flow: the reserved VID rule in the base layers, and a command held across a core reset answered SLVERR; spare flop clocks moved off trunk nets |
+| 1.4 | 57f13ff | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` with `--release`, after `--record` renewed its rows | release-1.4 | Kit-update ECO of release 1.4's `vlt`, with a last stage that routes again one net of each marker that the held rounds leave |
 
 Release 1.4 builds `vlt` and `vlt_eco` through the whole flow from main's
 RTL, which holds the reserved VID rule and the slave's mend for a command
@@ -48,23 +48,22 @@ at release 1.3's commit 381018e (`make meco` there). Release 1.2's `vlt`
 and `vlt_eco` are signed off only at commit ad64e80.
 
 Releases 1.1, 1.2 and 1.4, from sign-off's report of each level (runs
-release-1.1-r2, release-1.2's fifth release run and release-1.4; slacks in
-ps). Release 1.4's `vlt_eco` failed sign-off, so its column is not a
-signed-off result:
+release-1.1-r2, release-1.2's fifth release run and release-1.4, whose
+`vlt` was built at f155bc1 and whose `vlt_eco` at 57f13ff; slacks in ps):
 
-| Figure | Target (specification) | 1.1 `vlt` | 1.2 `vlt` | 1.4 `vlt` | 1.1 `vlt_eco` | 1.2 `vlt_eco` | 1.4 `vlt_eco` (FAIL) |
+| Figure | Target (specification) | 1.1 `vlt` | 1.2 `vlt` | 1.4 `vlt` | 1.1 `vlt_eco` | 1.2 `vlt_eco` | 1.4 `vlt_eco` |
 |---|---|---|---|---|---|---|---|
 | Setup func SS / FF | met | +25.8 / +327.5 | +24.0 / +309.4 | +30.2 / +308.7 | +18.1 / +323.5 | +12.8 / +305.0 | +9.3 / +304.0 |
 | Hold func SS / FF | met | +24.4 / +5.2 | +21.5 / +5.0 | +25.4 / +6.3 | +25.1 / +5.6 | +20.3 / +6.3 | +21.5 / +4.7 |
 | Setup shift SS / FF | met | +3,637.4 / +3,771.8 | +3,620.0 / +3,758.5 | +3,461.3 / +3,682.2 | +3,624.4 / +3,762.9 | +3,617.4 / +3,755.9 | +3,437.5 / +3,667.0 |
 | Hold shift SS / FF | met | +7.2 / +5.2 | +9.8 / +5.0 | +17.8 / +6.3 | +10.5 / +5.6 | +8.2 / +6.3 | +19.2 / +4.7 |
 | Hold buffers (clock report) | release 1.1's own target 1,000 | 1,841 | 1,802 | 1,748 | - | none added by the ECO | not read here |
-| Placed logic cells | at most 72,000 cells (locked) | 40,084 | 41,065 | 41,128 | 40,095 | 41,072 (7 added, 64 resized) | not read here |
+| Placed logic cells | at most 72,000 cells (locked) | 40,084 | 41,065 | 41,128 | 40,095 | 41,072 (7 added, 64 resized) | 41,139 (11 added, 39 resized, 1 moved) |
 | Cell area | | 6,114.3 um2 | 6,240.8 um2 | 6,248.2 um2 | 6,115.5 um2 | 6,241.5 um2 | 6,249.4 um2 |
-| Utilization (macros, taps, logic) | 56% at the start | 60.3% | 60.7% | 60.7% | 60.3% | 60.7% | not read here |
+| Utilization (macros, taps, logic) | 56% at the start | 60.3% | 60.7% | 60.7% | 60.3% | 60.7% | 60.7% |
 | Power / clock power | own budget 167 mW | 109.70 / 4.59 mW | 109.75 / 4.60 mW | 109.84 / 4.57 mW | 109.97 / 4.68 mW | 110.03 / 4.70 mW | 110.11 / 4.65 mW |
 | Wire length | | 456,210 um | 457,772 um | 464,240 um | 456,295 um | 457,838 um | 464,320 um |
-| Static IR drop, worse rail | 3% | 1.18% | 1.18% | 1.18% | 1.18% | 1.18% | not read here |
+| Static IR drop, worse rail | 3% | 1.18% | 1.18% | 1.18% | 1.18% | 1.18% | 1.18% |
 | SLVT share of logic cells | at most 32% | 0.2% | 0.3% | 0.6% | not reported | not reported | not read here |
 | Clock slew at a sink, TT | 60 ps | 40.0 ps | 54.6 ps | 50.1 ps | 42.1 ps | 56.2 ps | 52.4 ps |
 | Spares | 1 to 3% of cell area, every register within 20 um | none | 57 groups, 1,026 cells, 131.3 um2 (2.10%), largest distance 15.34 um | 59 groups, 1,062 cells, 135.9 um2 (2.18%), largest distance 15.34 um | none | all 1,026 as placed | all 1,062 as placed |
@@ -74,18 +73,16 @@ signed-off result:
 
 ### Open
 
-- Release 1.4's `vlt_eco` is not signed off: `SIGNOFF FAIL vlt_eco: 27 passed; failed: routing, record`. One corner-spacing marker on M2 between `_30839_` and net5743 at (9.877, 50.625) um survived all 20 held rounds of the ECO's functional repair, and the record check fails on the ECO change figure (0.124% against the recorded 0.1729%), which a `--record` of a signed-off run would renew (runs/release-1.4.rst). Until it is mended, release 1.2's `vlt_eco` (ad64e80) and release 1.3's `vlt_meco` (381018e) remain the signed-off kit-updated levels, and neither carries the mend of the held command.
 - Release 1.1's clock tree targets are missed, with their best figures: skew SS / FF 98.4 / 69.7 ps against 40 / 25 (best 60.8 / 53.1 extracted), mean insertion 365.9 against 300 ps (best 369.1), hold buffers 1,841 against 1,000 (best 1,431 routed), setup +25.8 / +18.1 against +30 / +20 ps (best +31.6), clock power 4.59 against below 4.59 mW (signoff/pending `clock_tree:*`, runs/clock-trees.rst).
 - Release 1.2 misses two tree targets that release 1.1 met, at spare flops hung on the leaves: clock slew 65.4 ps at SS against 60, and the trees' means 16.3 ps apart at SS against 15 (runs/release-1.2.rst, Release run). Release 1.4's `vlt` meets both (56.0 ps, 8.1 ps).
 - The clock stage hangs a spare flop on the nearest `core_clk` net, which can be a trunk net; the repair stage moves those whose clock slew at SS is over 54 ps to a register leaf, and three with no leaf within half their distance stay on trunks at 55.0 to 64.4 ps at SS (under 60 ps at TT). The clock stage itself is not mended, since that would redo the tree and the route (runs/release-1.4.rst).
-- Release 1.4's `--release`, `--record` and `make views`/`make views-eco` were not run; release 1.3's `--release`, `--record` and `make views-meco` were never finished either.
+- Release 1.3's `--release`, `--record` and `make views-meco` were never finished.
 - Three hand-made mutants of the slave's `write_overtaken` flop survive the bench; they are argued, not proved, to be equivalent (runs/release-1.4.rst).
-- The spare check's rule for a spare flop's clock (tied or on a clock leaf) has no bad case that is seen to fail.
-- The SDC views of release 1.2 fail the project's own check, against its bar of 1.0 ps: `vlt` by 1.047 ps, `vlt_eco` by 1.388 ps; check_views.py passes on all 11 views of each (runs/release-1.2.rst, Release steps of release 1.2).
+- The SDC views of release 1.2 fail the project's own check, against its bar of 1.0 ps: `vlt` by 1.047 ps, `vlt_eco` by 1.388 ps; check_views.py passes on all 11 views of each (runs/release-1.2.rst, Release steps of release 1.2). Release 1.4's `vlt` views pass both checks (worst 0.512 ps). Its `vlt_eco` views miss by 6.527 ps at FF (216 of the func_FF ports, 218 of shift_FF, all on `csr_clk`; SS passes): one SDC names one reference register for each clock at both corners, and no `csr_clk` register of the ECO lies within 1 ps of the flow's reference at both SS and FF (the nearest, staging_data[15]_reg, within 6.526 ps) (runs/release-1.4.rst, Release steps).
 - Setup at SS is limited by the command-index fan-out through two buffer levels of about 20 loads each (runs/release-1.2.rst, Fifth release run; `clock_tree:setup_margin`).
 - The macros lead the `core_clk` register mean by 36.6 to 86.0 ps at SS, against a planned 60 ps (runs/release-1.1-r2.rst, Figures of vlt).
 - The FF and TT clock figures of `make reports-grt` come from routes that the flow did not make, up to 12 ps a register off (runs/clock-trees.rst, Two corners in one session).
-- The held route's router applies no corner-spacing or end-of-line rule against held wiring; the held rounds clear what it leaves, and markers left after the last round go to sign-off (runs/release-1.2.rst).
+- The held route's router applies no corner-spacing or end-of-line rule against held wiring or its patches; the held rounds and the ECO's last stage clear what it leaves, and markers left after them go to sign-off (runs/release-1.2.rst, runs/release-1.4.rst). The last stage has run on one marker only (release 1.4).
 - Review findings K1 to K7 of the skew-balanced tree stay open for its next attempt (doc/design_review.rst).
 - Review finding R11: the spare check's distance case would pass a check coded anywhere from 20 to 30 um (doc/design_review.rst).
 - Latest-leaf-first stitching (`SCAN_BY_LATENCY=1`) failed sign-off in run release-1.2-c1, causes not analysed; leaf-per-chain stitching (`SCAN_BY_LEAF=1`) was never routed (runs/history.rst).
@@ -95,7 +92,9 @@ signed-off result:
 
 ### Closed
 
-- A `COMMAND` accepted before a core reset and held behind an untaken response is answered SLVERR without reaching the core (rtl/vlt_csr.sv), with bench cases in the `core_reset` run that fail on the old slave; release 1.4's `vlt` carries it and is signed off.
+- Release 1.4's `vlt_eco` is signed off: the ECO's last stage (left markers, scripts/eco.mk) routed `_30839_` again alone and cleared the M2 corner-spacing marker that the held rounds left, and `--record` renewed the ECO's rows (runs/release-1.4.rst, The ECO's last marker).
+- The spare check's rule for a spare flop's clock fails on a bad case with the clock on a data net (`spare_clock_data`, in `make test-check-spares`).
+- A `COMMAND` accepted before a core reset and held behind an untaken response is answered SLVERR without reaching the core (rtl/vlt_csr.sv), with bench cases in the `core_reset` run that fail on the old slave; release 1.4's `vlt` and `vlt_eco` carry it and are signed off.
 - Interface and integration notes state the edges of the csr reset's responses, of READY after a core reset, of service, responses and parity counts, the register map's open fields, and the skew between the clock pins that the signed-off timing covers.
 - Specification, interface and integration notes (doc/), with the review table giving a test or run for each serious finding (doc/design_review.rst).
 - RTL of releases 1.0 to 1.2 frozen at commit 8177146; release 1.4's RTL on main, with the reserved VID rule (the interface note, Drop) and the slave's answer to a command held across a core reset (the interface note, Core reset alone).
@@ -158,7 +157,7 @@ build folder:
     git checkout 29320d4 && make signoff    # release 1.1
     git checkout ad64e80 && make signoff    # release 1.2 (branch release-1.2, merged into main)
     git checkout 381018e && make meco       # release 1.3: rebuilds release 1.2 from ad64e80, then the metal-only ECO
-    git checkout f155bc1 && make signoff    # release 1.4
+    git checkout 57f13ff && make signoff    # release 1.4
 
 A clone does not carry the tags `v1.0`, `v1.1` and `v1.2`, which were set
 in other clones, so the commits above are the record. At release 1.3's
