@@ -384,6 +384,12 @@ history.rst.
 CI on a clean clone
 -------------------
 
+``.ci/run`` on a fresh clone of commit ce7fc72 with an empty HOME and the
+locked limits beside it passed all twelve steps (``ci: 12 passed, 0
+failed``) in 17 minutes, 04:40 to 04:57 on 2026-12-25, beside release 1.4's
+views and release steps; the spares step ran the new bad case
+``spare_clock_data`` (``the check failed on spare_clock_data, as it must``).
+
 ``.ci/run`` on a fresh clone of commit f155bc1 with an empty HOME and the
 locked limits beside it passed all twelve steps (``ci: 12 passed, 0
 failed``) in 13 minutes, 01:54 to 02:07 on 2026-12-25, beside release 1.4's
