@@ -35,3 +35,18 @@ module ICGx1_ASAP7_75t_L (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// SOLVER STEP DELAY
+// Each bit as it was at the previous solver step, so that a miter can hold
+// a reset pin still between the rising edges of its clock.
+module formal_past (
+  input  wire [3:0] d,
+  output reg  [3:0] q
+);
+
+  initial q = 4'b1100;
+
+  always @($global_clock)
+    q <= d;
+
+endmodule
