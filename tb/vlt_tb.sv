@@ -589,10 +589,12 @@ module vlt_tb;
   int unsigned last_write_accept = 0;
   int unsigned last_read_accept = 0;
   int unsigned last_b_edge = 0;
+  int unsigned first_take_edge = 0;      // first response handshake on either channel since it was cleared
   bit          b_shown = 1'b0;           // axi_bvalid has been high for the response outstanding
   int unsigned b_shown_edge = 0;
   int unsigned master_epoch = 0;
   int unsigned bready_stall = 0;         // percent of cycles with bready and rready low
+  int unsigned response_take_edge = 0;   // when set, bready and rready are low before this edge and high from it
   bit          axi_skew = 1'b0;          // offer AW and W in different cycles
   int unsigned aw_delay = 0;
   int unsigned w_delay = 0;
@@ -830,6 +832,10 @@ module vlt_tb;
     axi_araddr = ar_addr;
     axi_bready = !(bready_stall > 0 && rng.chance(bready_stall));
     axi_rready = !(bready_stall > 0 && rng.chance(bready_stall));
+    if (response_take_edge > 0) begin
+      axi_bready = next_edge >= response_take_edge;
+      axi_rready = next_edge >= response_take_edge;
+    end
     if (aw_delay > 0)
       aw_delay--;
     if (w_delay > 0)
@@ -871,6 +877,8 @@ module vlt_tb;
     end
     if (axi_rvalid && axi_rready)
       read_response(next_edge, axi_rdata, axi_rresp);
+    if (first_take_edge == 0 && ((axi_bvalid && axi_bready) || (axi_rvalid && axi_rready)))
+      first_take_edge = next_edge;
   endtask
 
   // ENGINE
@@ -3136,7 +3144,7 @@ module vlt_tb;
 
   // TEST: HELD COMMAND
 
-  typedef enum {TAKE_AFTER_READY, TAKE_IN_RESET, TAKE_IN_INIT} take_t;
+  typedef enum {TAKE_AFTER_READY, TAKE_IN_RESET, TAKE_IN_INIT, TAKE_ON_EDGE} take_t;
   typedef enum {SPLIT_NONE, SPLIT_DATA_LATE, SPLIT_ADDRESS_LATE} split_t;
 
   // A STATUS read or a DATA3 write whose response the master keeps waiting
@@ -3166,14 +3174,23 @@ module vlt_tb;
     end
   endtask
 
+  // Whether core edge n is a csr_clk edge, asked between edges while csr_clk still shows edge cycle
+  function automatic bit csr_edge(int unsigned n);
+    return ((n - cycle) % 2 == 0) == csr_clk;
+  endfunction
+
   // One COMMAND held behind an untaken response across a core reset. In a split case one half of the
   // write is offered only after the reset has begun, so the handshake completes after STATUS.READY and the
-  // command runs as a fresh one.
+  // command runs as a fresh one. TAKE_ON_EDGE takes the response on core edge take_offset after the fall,
+  // counting the first edge that samples core_rst_n low as 1.
   task automatic held_case(bit write_held, take_t take, bit [31:0] word, bit [127:0] value, descriptor_t frame,
-                           split_t split);
+                           split_t split, int unsigned take_offset = 0);
     int unsigned count_before;
     int unsigned hold;
     int unsigned take_at;
+    int unsigned take_wanted;
+    int unsigned presented;
+    int unsigned start;
     bit runs;
     bit early;
     string name;
@@ -3186,7 +3203,8 @@ module vlt_tb;
     case (take)
       TAKE_AFTER_READY: name = {name, ", taken after STATUS.READY"};
       TAKE_IN_RESET: name = {name, ", taken in the reset"};
-      default: name = {name, ", taken in the initialization"};
+      TAKE_IN_INIT: name = {name, ", taken in the initialization"};
+      default: name = {name, $sformatf(", taken on core edge %0d after the fall", take_offset)};
     endcase
     if (split == SPLIT_DATA_LATE)
       name = {name, ", data offered after the reset began"};
@@ -3200,6 +3218,7 @@ module vlt_tb;
     if (word[25:24] == OP_WRITE)
       set_staging(value, table_words(word[18:16]));
     hold_response(write_held);
+    first_take_edge = 0;
 
     // The COMMAND write, or its first half, under descriptors on every edge. A command that reached the core
     // would then force its slot with in_ready low, which the slot tracking reports.
@@ -3222,6 +3241,15 @@ module vlt_tb;
 
     // Core reset alone, the response taken in it or after it
     wait_cycles(2 + rng.below(6));
+    take_wanted = 0;
+    if (take == TAKE_ON_EDGE) begin
+      // Readies are driven two edges ahead, so a take on edge 1 after the fall is set up before core_rst_n falls
+      if (!csr_edge(cycle + 2 + take_offset))
+        wait_cycles(1);
+      take_wanted = cycle + 2 + take_offset;
+      response_take_edge = take_wanted;
+      wait_cycles(2);
+    end
     #(period_ns * (0.05 + 0.1 * rng.below(4)));
     hold = 4 + rng.below(6);
     take_at = rng.below(hold);
@@ -3250,6 +3278,19 @@ module vlt_tb;
       wait_cycles(rng.below(48));
       bready_stall = 0;
     end
+
+    // Edge on which the held response was taken
+    start = cycle;
+    while (first_take_edge == 0 && cycle - start < AXI_TIMEOUT)
+      @(step_done);
+    if (first_take_edge == 0)
+      fail($sformatf("bench: %s: the held response was never taken", name));
+    else if (take == TAKE_ON_EDGE && first_take_edge != take_wanted)
+      fail($sformatf("bench: %s: the held response was taken on edge %0d, not on edge %0d", name, first_take_edge,
+                     take_wanted));
+    response_take_edge = 0;
+    if (take == TAKE_ON_EDGE)
+      bready_stall = 0;
     wait_command_done();
     while (ar_pend || reads.size() > 0)
       @(step_done);
@@ -3262,8 +3303,17 @@ module vlt_tb;
       first_access_after_ready("the second half of a COMMAND write offered in the core reset", last_write_accept);
     if (cmd_last_resp != (runs ? RESP_OKAY : RESP_SLVERR))
       fail($sformatf("%s: bresp %0d", name, cmd_last_resp));
-    $display("held command: %s, core_rst_n low for %0d edges: bresp %0d", name, core_rise_cycle - core_fall_cycle,
-             cmd_last_resp);
+
+    // The COMMAND is served on the csr edge after the take. Once the second synchronizer flop holds the reset,
+    // on edge 2 after the fall, it is refused there and axi_bvalid rises from that edge. b_shown_edge is the
+    // first edge that could take the response, one csr edge after axi_bvalid rose.
+    presented = b_shown_edge - 2;
+    if (!runs && first_take_edge > core_fall_cycle + 2 && presented != first_take_edge + 2)
+      fail($sformatf("%s: held response taken on edge %0d, COMMAND response presented from edge %0d, not %0d", name,
+                     first_take_edge, presented, first_take_edge + 2));
+    $display("held command: %s, core_rst_n low for %0d edges, taken on edge %0d after the fall: bresp %0d from %0d",
+             name, core_rise_cycle - core_fall_cycle, int'(first_take_edge - core_fall_cycle), cmd_last_resp,
+             int'(presented - core_fall_cycle));
 
     // The entry as the initialization left it, or as the fresh command wrote it
     early = core_state != CORE_UP;
@@ -3302,6 +3352,7 @@ module vlt_tb;
     bit [63:0] xlate_value;
     descriptor_t mac_frame;
     descriptor_t xlate_frame;
+    int unsigned offset;
 
     // MAC entry at way 1 row 0 (index 0x100), translation entry in a random way
     mac = find_mac(1, 8'h00, {8'h02, 40'(rng.next())});
@@ -3327,6 +3378,18 @@ module vlt_tb;
     held_case(1'b1, TAKE_IN_RESET, mac_write, 128'(mac_value), mac_frame, SPLIT_NONE);
     held_case(1'b0, TAKE_IN_INIT, mac_write, 128'(mac_value), mac_frame, SPLIT_NONE);
     held_case(1'b1, TAKE_IN_INIT, xlate_write, 128'(xlate_value), xlate_frame, SPLIT_NONE);
+
+    // Taken on the first csr edge after the second synchronizer flop has the reset, core edge 3 or 4 after the
+    // fall, while the core logic is still out of reset
+    offset = 3 + rng.below(2);
+    held_case(1'b0, TAKE_ON_EDGE, mac_write, 128'(mac_value), mac_frame, SPLIT_NONE, offset);
+    held_case(1'b1, TAKE_ON_EDGE, xlate_write, 128'(xlate_value), xlate_frame, SPLIT_NONE, 7 - offset);
+    held_case(1'b0, TAKE_ON_EDGE, xlate_write, 128'(xlate_value), xlate_frame, SPLIT_NONE, 7 - offset);
+    held_case(1'b1, TAKE_ON_EDGE, mac_write, 128'(mac_value), mac_frame, SPLIT_NONE, offset);
+
+    // One csr edge earlier, before the slave can see the reset
+    held_case(1'b0, TAKE_ON_EDGE, mac_write, 128'(mac_value), mac_frame, SPLIT_NONE, offset - 2);
+    held_case(1'b1, TAKE_ON_EDGE, xlate_write, 128'(xlate_value), xlate_frame, SPLIT_NONE, 5 - offset);
 
     // A MAC read held the same way leaves the staging buffer alone
     held_case(rng.chance(50), TAKE_AFTER_READY, command_word(TABLE_MAC, OP_READ, 12'h100), 128'(mac_value), mac_frame,
