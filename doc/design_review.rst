@@ -254,6 +254,43 @@ them against the requirements.
        is reset with the same pin. The window is stated in the interface note.
      - ``test=csr_reset``
 
+Faults found after release 1.2
+------------------------------
+
+These were not found by a review. The first was reported in the project's
+issues, the second by a miter of a mutant that survived the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A ``COMMAND`` accepted before a core reset and held behind a response
+       that the master has not taken is served after the initialization as
+       a fresh command and answers OKAY.
+     - serious
+     - The slave marks a complete write held while the core is in reset or
+       initialization, and answers the marked ``COMMAND`` with SLVERR when it
+       is served, without a request to the core.
+     - ``test=core_reset`` (held commands, taken after ``STATUS.READY``, in
+       the reset, in the initialization and on core edges 3 and 4 after the
+       fall); ``make formal`` (the overtaken miter)
+   * - D2
+     - A held ``COMMAND`` whose response in front is taken on core edge 1 or 2
+       after ``core_rst_n`` falls is served after the synchronizer's second
+       flop holds the reset, yet is handed to the core and answered SLVERR one
+       csr edge after its serving edge. Its effect is erased by the
+       initialization.
+     - minor
+     - None yet. The interface note reads as if it were refused at once.
+     - ``test=core_reset`` prints the response edge of these takes and does
+       not judge it
+
 Review of the grid change
 -------------------------
 

@@ -52,7 +52,8 @@ table after the initialization and answered OKAY, where the interface note
   ``core_reset``). Each of the three only changes the edges on which the
   flag is set, and a write held across a core reset is held through all of
   them, so we expect no difference at the ports. This was argued, not
-  proved, and the three stay listed.
+  proved, and one of the three does differ at the ports (Mutants of the
+  overtaken flag, below).
 - ``make formal``'s miter keeps the two copies of the command path equal
   state by state, and the new flop had to join that list: without it the
   induction step failed in the release run (``DONE (UNKNOWN, rc=4)``, with
@@ -365,11 +366,58 @@ u_csr.ar_address[8]_reg, lay within 0.091 ps of both. Why the ECO spreads
 the ``csr_clk`` arrivals so was not looked into; the views and the check
 are left as they are, and the miss is listed in the README.
 
+Mutants of the overtaken flag
+-----------------------------
+
+The three hand-made mutants of ``write_overtaken`` that survived the bench
+were taken to a second miter of ``make formal`` (tests/formal/overtaken_miter.sv,
+commit 9df7e89). It holds two copies of the slave, one of them the
+mutant, each with its own core (vlt_command and vlt_ingress), behind both
+reset synchronizers, and assumes legal resets: each reset pin low across at
+least four rising edges of its clock, changing only after such an edge.
+
+.. code-block:: text
+
+   late_clear  (~write_done dropped)           successful proof by k-induction   DONE (PASS, rc=0)
+   reset_only  (core_reset for ~core_alive)    successful proof by k-induction   DONE (PASS, rc=0)
+   ready_only  (~core_ready for ~core_alive)   failed assertion overtaken_miter.outputs_agree ... step 19   DONE (FAIL, rc=0)
+
+``make formal`` took 6 min with both miters. The ``ready_only`` trace: a
+STATUS read and a COMMAND write are held, ``core_rst_n`` falls, and the
+master takes the read response on the first ``csr_clk`` edge after the core
+synchronizer's second flop holds the reset, while the core logic is not yet
+in reset. The original answers the COMMAND SLVERR from its serving edge; the
+mutant hands it to the core and answers SLVERR one ``csr_clk`` edge later.
+Both answer SLVERR, which was all that the bench checked.
+
+The bench was extended by a helper session that wrote no RTL (commit
+20f89c8). ``held_case`` can now take the response on a chosen core edge
+after the fall, and checks the refused COMMAND's response edge wherever the
+response is taken after the second flop holds the reset. Runs under
+``signoff run --only bench`` in that session's clone:
+
+.. code-block:: text
+
+   mutant    FAIL  bench  0 of 6 items passed
+             BENCH FAIL cycle 25083: COMMAND 0x01010100 behind a held read response, taken on core edge 3 after the fall:
+               held response taken on edge 25077, COMMAND response presented from edge 25081, not 25079
+   original  PASS  bench  16 of 16 items passed   (held_command seeds 1, 2, 3, 4, 9 and 21 at both alignments)
+   original  PASS  bench  16 of 16 items passed, PASS coverage 3 of 3   (the twelve runs of design.json)
+
+The ``core_reset`` run grew from 26,268 to 28,610 ``core_clk`` cycles.
+
+Takes on core edge 1 or 2 after the fall were printed in every run: the
+COMMAND is served on edge 3 or 4, after the second flop holds the reset, and
+answered from edge 5 or 6, as a command handed to the core. The flag is a
+register, so on its serving edge the slave has not yet recorded the reset,
+and the IDLE branch does not look at ``core_alive`` itself. By the RTL (not seen at the ports), the core can
+capture such a command one core edge before its own reset; the
+initialization erases its effect, and the entry checks pass. The interface
+note reads as if such a command were refused at once and never reached the
+core. Neither the RTL nor the note was changed; the README lists the
+point.
+
 Not run
 -------
 
 - Release 1.3's ``--release``, ``--record`` and ``make views-meco``.
-- A proof of the three surviving hand-made mutants of ``write_overtaken``.
-  Two of them (``core_ready`` or ``core_reset`` in place of ``core_alive``)
-  differ only where the core's reset synchronizer and initialization would
-  have to be modelled as well, which the miter of ``make formal`` does not.
