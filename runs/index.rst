@@ -384,6 +384,11 @@ history.rst.
 CI on a clean clone
 -------------------
 
+``.ci/run`` on a fresh clone of commit f0da830 (the extended bench and the
+second formal miter, which CI does not run) with an empty HOME and the
+locked limits beside it passed all twelve steps (``ci: 12 passed, 0
+failed``) in 16 minutes, 05:28 to 05:44 on 2026-12-25.
+
 ``.ci/run`` on a fresh clone of commit ce7fc72 with an empty HOME and the
 locked limits beside it passed all twelve steps (``ci: 12 passed, 0
 failed``) in 17 minutes, 04:40 to 04:57 on 2026-12-25, beside release 1.4's

@@ -417,6 +417,16 @@ note reads as if such a command were refused at once and never reached the
 core. Neither the RTL nor the note was changed; the README lists the
 point.
 
+At f0da830, with the extended bench, on the main clone and on release 1.4's
+databases in the release clone, each with its own ``--out``:
+
+.. code-block:: text
+
+   --only lock,design,bench,coverage,mutants   PASS lock 2 of 2, design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2
+                                               (lines 99.672%, branches 99.495%, survivor 106 as before)
+   vlt      --only bench,gatesim               PASS bench 16 of 16, gatesim 24 of 24
+   vlt_eco  --only bench,gatesim               PASS bench 16 of 16, gatesim 24 of 24
+
 Not run
 -------
 

@@ -35,8 +35,8 @@ each release was built, and every attempt on the way, is told in runs/
 | 1.2 | ad64e80 | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; `--release` passed | release-1.2, fifth release run | 57 spare groups (1,026 cells); the bench's power-up fault mended; held rounds that check each routed wire. RTL as release 1.1 |
 | 1.2 | ad64e80 | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`; `--release` passed | release-1.2, fifth release run | As `vlt`; every spare as placed |
 | 1.3 | 381018e | `vlt_meco` | `SIGNOFF PASS vlt_meco: 30 passed; not applicable: antenna, rebuilt, levels, faults` from one `make meco` (fresh clone, empty build folder, 08:45 to 12:02); `--release`, `--record` and `make views-meco` not finished at landing | release-1.3 | Frames with the reserved VID 0xFFF dropped, in metal and vias alone on release 1.2's `vlt_eco` |
-| 1.4 | 57f13ff | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels` with `--release`; `--record` renewed its rows | release-1.4 | Main's RTL through the whole flow: the reserved VID rule in the base layers, and a command held across a core reset answered SLVERR; spare flop clocks moved off trunk nets |
-| 1.4 | 57f13ff | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` with `--release`, after `--record` renewed its rows | release-1.4 | Kit-update ECO of release 1.4's `vlt`, with a last stage that routes again one net of each marker that the held rounds leave |
+| 1.4 | 57f13ff | `vlt` | `SIGNOFF PASS vlt: 30 passed; not applicable: frozen, antenna, rebuilt, levels` with `--release`; `--record` renewed its rows; bench and gatesim passed again with main's extended bench at f0da830 | release-1.4 | Main's RTL through the whole flow: the reserved VID rule in the base layers, and a command held across a core reset answered SLVERR; spare flop clocks moved off trunk nets |
+| 1.4 | 57f13ff | `vlt_eco` | `SIGNOFF PASS vlt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults` with `--release`, after `--record` renewed its rows; bench and gatesim passed again at f0da830 | release-1.4 | Kit-update ECO of release 1.4's `vlt`, with a last stage that routes again one net of each marker that the held rounds leave |
 
 Release 1.4 builds `vlt` and `vlt_eco` through the whole flow from main's
 RTL, which holds the reserved VID rule and the slave's mend for a command
@@ -88,7 +88,7 @@ release-1.1-r2, release-1.2's fifth release run and release-1.4, whose
 - Latest-leaf-first stitching (`SCAN_BY_LATENCY=1`) failed sign-off in run release-1.2-c1, causes not analysed; leaf-per-chain stitching (`SCAN_BY_LEAF=1`) was never routed (runs/history.rst).
 - The worst clock slew at global route moves between runs on one tree, not looked into (runs/clock-trees.rst, Attempt t12).
 - Why release 1.1's `--record` renewed four `vlt` rows in their last digits was not looked into (runs/release-1.1-r2.rst, Verdicts).
-- `.ci/run` passed on a fresh clone of commit ce7fc72 with an empty HOME and the locked limits beside it (`ci: 12 passed, 0 failed`, 17 min beside release 1.4's views); later commits change only documents, run records, runs/signoff.csv (which CI's sign-off steps do not read) and the picture script scripts/marker_image.py (runs/index.rst, CI on a clean clone).
+- `.ci/run` passed on a fresh clone of commit f0da830 with an empty HOME and the locked limits beside it (`ci: 12 passed, 0 failed`, 16 min); later commits change only documents and run records (runs/index.rst, CI on a clean clone).
 
 ### Closed
 
