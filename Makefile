@@ -249,9 +249,10 @@ check-spares: $(SPARE_DATABASE) $(SPARE_LIST)
 	CHECK_DATABASE=$< $(SPARE_CHECK)
 
 # The check must fail on a spare moved by one site, on a register left
-# with no group within 30 um, and on a spare flop whose clock is on a data
-# net (in_valid's).
-SPARE_CASES := spare_moved:placement spare_far:distance spare_clock_data:ties
+# with no group within 30 um, on one left 20 to 21 um from the nearest group
+# (the group whose removal leaves the furthest register nearest to 20 um),
+# and on a spare flop whose clock is on a data net (in_valid's).
+SPARE_CASES := spare_moved:placement spare_far:distance spare_edge:distance spare_clock_data:ties
 
 test-check-spares: $(SPARE_DATABASE) $(SPARE_LIST)
 	@mkdir -p $(BUILD)/tests

@@ -589,10 +589,11 @@ release 1.2's own base, answer them now.
      - The spare check's negative cases (30 um, a move of ten sites) would
        pass a check coded at 25 um or with a tolerance of nine sites.
      - minor
-     - The moved-spare case moves one site. The distance case still
-       leaves a register about 30 um from any group, so a check coded
-       anywhere from 20 to 30 um would fail it. This stays open.
-     - ``make test-check-spares`` (CI)
+     - The moved-spare case moves one site. A second distance case removes
+       the one group whose removal leaves the furthest register nearest to
+       20 um beyond it (20.12 um on the placed database), so a check coded
+       above that fails to catch it.
+     - ``make test-check-spares`` (CI, ``spare_edge``)
    * - R12
      - Hold at FF from the shallowest input could not be decided: it misses
        when the stage 5 clock comes more than about 60 ps after the stage 4

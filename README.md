@@ -84,7 +84,6 @@ release-1.1-r2, release-1.2's fifth release run and release-1.4, whose
 - The FF and TT clock figures of `make reports-grt` come from routes that the flow did not make, up to 12 ps a register off (runs/clock-trees.rst, Two corners in one session).
 - The held route's router applies no corner-spacing or end-of-line rule against held wiring or its patches; the held rounds and the ECO's last stage clear what it leaves, and markers left after them go to sign-off (runs/release-1.2.rst, runs/release-1.4.rst). The last stage has run on one marker only (release 1.4).
 - Review findings K1 to K7 of the skew-balanced tree stay open for its next attempt (doc/design_review.rst).
-- Review finding R11: the spare check's distance case would pass a check coded anywhere from 20 to 30 um (doc/design_review.rst).
 - Latest-leaf-first stitching (`SCAN_BY_LATENCY=1`) failed sign-off in run release-1.2-c1, causes not analysed; leaf-per-chain stitching (`SCAN_BY_LEAF=1`) was never routed (runs/history.rst).
 - The worst clock slew at global route moves between runs on one tree, not looked into (runs/clock-trees.rst, Attempt t12).
 - Why release 1.1's `--record` renewed four `vlt` rows in their last digits was not looked into (runs/release-1.1-r2.rst, Verdicts).
@@ -92,6 +91,7 @@ release-1.1-r2, release-1.2's fifth release run and release-1.4, whose
 
 ### Closed
 
+- Review finding R11: the spare check's distance limit is pinned by a bad case that leaves one register 20.12 um from the nearest group (`spare_edge`, in `make test-check-spares`).
 - Three hand-made mutants of the slave's `write_overtaken` flop survived the bench: two are proved equivalent by `make formal`, and the third, which answered an overtaken command a csr_clk edge late, is killed by a bench case that takes the held response on a chosen core edge after the reset begins (runs/release-1.4.rst, Mutants of the overtaken flag).
 - Release 1.4's `vlt_eco` is signed off: the ECO's last stage (left markers, scripts/eco.mk) routed `_30839_` again alone and cleared the M2 corner-spacing marker that the held rounds left, and `--record` renewed the ECO's rows (runs/release-1.4.rst, The ECO's last marker).
 - The spare check's rule for a spare flop's clock fails on a bad case with the clock on a data net (`spare_clock_data`, in `make test-check-spares`).
