@@ -592,7 +592,7 @@ release 1.2's own base, answer them now.
      - The moved-spare case moves one site. A second distance case removes
        the one group whose removal leaves the furthest register nearest to
        20 um beyond it (20.12 um on the placed database), so a check coded
-       above that fails to catch it.
+       at 20.12 um or more would pass it.
      - ``make test-check-spares`` (CI, ``spare_edge``)
    * - R12
      - Hold at FF from the shallowest input could not be decided: it misses
