@@ -57,14 +57,14 @@ release-1.1-r2, release-1.2's fifth release run and release-1.4, whose
 | Hold func SS / FF | met | +24.4 / +5.2 | +21.5 / +5.0 | +25.4 / +6.3 | +25.1 / +5.6 | +20.3 / +6.3 | +21.5 / +4.7 |
 | Setup shift SS / FF | met | +3,637.4 / +3,771.8 | +3,620.0 / +3,758.5 | +3,461.3 / +3,682.2 | +3,624.4 / +3,762.9 | +3,617.4 / +3,755.9 | +3,437.5 / +3,667.0 |
 | Hold shift SS / FF | met | +7.2 / +5.2 | +9.8 / +5.0 | +17.8 / +6.3 | +10.5 / +5.6 | +8.2 / +6.3 | +19.2 / +4.7 |
-| Hold buffers (clock report) | release 1.1's own target 1,000 | 1,841 | 1,802 | 1,748 | - | none added by the ECO | not read here |
+| Hold buffers (clock report) | release 1.1's own target 1,000 | 1,841 | 1,802 | 1,748 | - | none added by the ECO | 4 added by the ECO (its repair report) |
 | Placed logic cells | at most 72,000 cells (locked) | 40,084 | 41,065 | 41,128 | 40,095 | 41,072 (7 added, 64 resized) | 41,139 (11 added, 39 resized, 1 moved) |
 | Cell area | | 6,114.3 um2 | 6,240.8 um2 | 6,248.2 um2 | 6,115.5 um2 | 6,241.5 um2 | 6,249.4 um2 |
 | Utilization (macros, taps, logic) | 56% at the start | 60.3% | 60.7% | 60.7% | 60.3% | 60.7% | 60.7% |
 | Power / clock power | own budget 167 mW | 109.70 / 4.59 mW | 109.75 / 4.60 mW | 109.84 / 4.57 mW | 109.97 / 4.68 mW | 110.03 / 4.70 mW | 110.11 / 4.65 mW |
 | Wire length | | 456,210 um | 457,772 um | 464,240 um | 456,295 um | 457,838 um | 464,320 um |
 | Static IR drop, worse rail | 3% | 1.18% | 1.18% | 1.18% | 1.18% | 1.18% | 1.18% |
-| SLVT share of logic cells | at most 32% | 0.2% | 0.3% | 0.6% | not reported | not reported | not read here |
+| SLVT share of logic cells | at most 32% | 0.2% | 0.3% | 0.6% | not reported | not reported | 0.6% (`make eco-reports`) |
 | Clock slew at a sink, TT | 60 ps | 40.0 ps | 54.6 ps | 50.1 ps | 42.1 ps | 56.2 ps | 52.4 ps |
 | Spares | 1 to 3% of cell area, every register within 20 um | none | 57 groups, 1,026 cells, 131.3 um2 (2.10%), largest distance 15.34 um | 59 groups, 1,062 cells, 135.9 um2 (2.18%), largest distance 15.34 um | none | all 1,026 as placed | all 1,062 as placed |
 | ECO change, banned cells | under 8%, none | - | - | - | 0.12%, 0 | 0.17%, 0 | 0.12%, 0 |
