@@ -384,6 +384,12 @@ history.rst.
 CI on a clean clone
 -------------------
 
+``.ci/run`` on a fresh clone of commit e8e4fc3 with an empty HOME and the
+locked limits beside it passed all twelve steps (``ci: 12 passed, 0
+failed``) in 16 minutes, 05:46 to 06:02 on 2026-12-25; the spares step
+failed the check on all four bad cases, ``spare_edge`` among them, as it
+must.
+
 ``.ci/run`` on a fresh clone of commit f0da830 (the extended bench and the
 second formal miter, which CI does not run) with an empty HOME and the
 locked limits beside it passed all twelve steps (``ci: 12 passed, 0
