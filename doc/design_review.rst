@@ -287,7 +287,7 @@ issues, the second by a miter of a mutant that survived the bench.
        csr edge after its serving edge. Its effect is erased by the
        initialization.
      - minor
-     - None yet. The interface note reads as if it were refused at once.
+     - The interface note's AXI4-Lite bullets state this behaviour.
      - ``test=core_reset`` prints the response edge of these takes and does
        not judge it
 

@@ -100,7 +100,8 @@ Step  Pins                                            What the block does
                                                       fall.
 4     ``core_rst_n`` high, once ``csr_rst_n`` has     The core logic leaves reset after the fourth edge and writes every
       fallen                                          SRAM row in 256 cycles. ``in_ready`` and ``STATUS.READY`` rise on the
-                                                      261st rising edge of ``core_clk`` after the rise.
+                                                      260th rising edge of ``core_clk`` after the rise, so the 261st is the
+                                                      first that accepts a descriptor.
 5     ``csr_rst_n`` high, before or after step 4      The slave leaves reset after the second ``csr_clk`` edge. Its ready
                                                       outputs stay low until ``STATUS.READY`` is high.
 ====  ==============================================  ======================================================================

@@ -211,8 +211,13 @@ The slave follows AXI4-Lite with these choices:
   are both held on that edge, the write is served first.
 - The response to a register access, or to a command refused at once, is
   presented from the edge on which the slave serves it. The response to a
-  command that reaches the core is presented from the first ``csr_clk`` edge
-  after ``BUSY`` falls, or after a core reset begins.
+  command handed to the core is presented from the first ``csr_clk`` edge
+  after ``BUSY`` falls. The slave sees a core reset from the first
+  ``csr_clk`` edge after the synchronizer's second flop takes it. A command
+  handed to the core and not yet answered is answered SLVERR from that edge.
+  A command that the slave serves on that edge, or on the next edge after
+  accepting it on that edge, is still handed to the core and answered SLVERR
+  from the next ``csr_clk`` edge. One served later is refused at once.
 - ``axi_bresp`` and ``axi_rresp`` are OKAY (0) or SLVERR (2).
 - Address bits 1:0 are ignored. Addresses not in the register map read as zero
   and return SLVERR for reads and writes alike. A write to them changes nothing.
@@ -222,8 +227,7 @@ The slave follows AXI4-Lite with these choices:
   a command is in flight. A transfer accepted before the core logic enters
   reset is still served, after the reset and initialization if it waits
   behind a response that the master has not taken. A command accepted before
-  a core reset and served after the reset has begun ends with SLVERR and never
-  reaches the core.
+  a core reset and served after the reset has begun ends with SLVERR.
 - ``axi_bvalid`` and ``axi_rvalid`` fall on the third ``csr_clk`` edge after
   ``csr_rst_n`` falls, when the csr logic enters reset.
 
@@ -713,8 +717,10 @@ the membership parity flops, ``PARITY_COUNT``, ``PARITY_FIRST`` and any command
 the core holds. ``in_ready`` is low during the reset. When the reset ends an
 initialization engine writes zero with good parity to every SRAM row, which
 takes 256 cycles. ``in_ready`` and ``STATUS.READY`` rise when it is done, on
-the 261st rising edge of ``core_clk`` after ``core_rst_n`` rises, and stay
-high.
+the 260th rising edge of ``core_clk`` after ``core_rst_n`` rises, and stay
+high. The 261st is the first edge that accepts a descriptor, and a ``STATUS``
+read that the slave serves on it or later returns ``READY`` high; one served
+earlier in the initialization returns it low.
 
 A command that the core reset overtakes is lost. The slave, seeing the core in
 reset or initialization at any time while it waits for the command, before or

@@ -176,7 +176,7 @@ Each reset goes through plain flops in its own domain, on both edges: two for
 the csr reset and four for the core reset. Every other flop of the domain sees
 only that synchronized reset, so all of them enter and leave reset on the same
 edge. The slave also samples the second flop of the core synchronizer, so it
-closes the AXI port two edges before the core logic enters reset. A complete
+closes the AXI port before the core logic enters reset. A complete
 write that the slave holds while the core is in reset or initialization,
 behind a response the master has not yet taken, is marked as overtaken
 (``write_overtaken``), and a command in it is answered SLVERR when it is
@@ -539,7 +539,7 @@ by flow/vlt/spares.tcl, and every register of the block must lie within
 20 um (Manhattan) of a spare group.
 
 The group
-^^^^^^^^^
+~~~~~~~~~
 
 The changes we expect are small additions to the control of a pipeline
 stage: a new condition on a drop, select or enable flag (a comparison of a
@@ -610,7 +610,7 @@ the SLVT share is not touched. The flops are plain ``DFFHQNx1`` cells, the
 flavour that the design's own flops take, with their data inputs tied low.
 
 Pitch and count
-^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~
 
 The groups stand on a staggered lattice: points 30 um apart in a row, rows
 15 um apart, every other row shifted by 15 um. Every point of the core is
@@ -631,7 +631,7 @@ the final 6,240.8 um2 of standard cells, and the largest distance is
 15.34 um, at the clock gate of port table entry 21 (make reports, spares.rpt).
 
 Keeping the spares
-^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~
 
 - Each group's inputs hang on a net of its own, driven by its ``TIELOx1``,
   and its outputs are open.
@@ -664,7 +664,7 @@ Keeping the spares
   30 um).
 
 Taking a spare
-^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~
 
 A metal-only change takes the spares nearest to the logic it changes. For
 each spare used, the change:
@@ -779,7 +779,7 @@ removed, moved or resized, spares included, and only wires, vias and the
 pins that the change rewires differ.
 
 The change
-^^^^^^^^^^
+~~~~~~~~~~
 
 The resolver computes the drop flag from the stage 4 descriptor, and stage 5
 registers it with the rest of the result (``s5_result``) with no reset. The
@@ -793,7 +793,7 @@ The scan flops have only a QN output, so the patch reads the inverted bits.
 Stages 6 and 7 and the egress carry the flag to ``out_drop`` as before.
 
 Deriving the patch
-^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~
 
 - The new RTL is synthesized as the frozen flow does. A script compares its
   netlist with release 1.2's: for every register it takes the set of
@@ -812,7 +812,7 @@ Deriving the patch
   net becomes an input of the patch.
 
 Routing
-^^^^^^^
+~~~~~~~
 
 Only the nets that the patch changes lose their wires and are routed again:
 the new nets, the old drop net, the descriptor bits' nets that gain a
@@ -839,7 +839,7 @@ thirteen masks from M1 to M7 (runs/meco-m2.rst); a tighter bound would need
 the changed nets' guides made again on fewer layers.
 
 Timing
-^^^^^^
+~~~~~~
 
 The new path runs from the stage 4 descriptor registers through about six
 spare gates to the stage 5 register, a full cycle with no other logic.
@@ -848,7 +848,7 @@ extracted with the updated rules. A miss would be repaired with spare
 buffers and wiring alone, never by a new or resized cell.
 
 Sign-off
-^^^^^^^^
+~~~~~~~~
 
 At release 1.3's commit, ``make meco`` builds release 1.2 from its commit in
 a folder of its own (build/base), with that commit's own Makefile, through

@@ -77,7 +77,6 @@ release-1.1-r2, release-1.2's fifth release run and release-1.4, whose
 - Release 1.2 misses two tree targets that release 1.1 met, at spare flops hung on the leaves: clock slew 65.4 ps at SS against 60, and the trees' means 16.3 ps apart at SS against 15 (runs/release-1.2.rst, Release run). Release 1.4's `vlt` meets both (56.0 ps, 8.1 ps).
 - The clock stage hangs a spare flop on the nearest `core_clk` net, which can be a trunk net; the repair stage moves those whose clock slew at SS is over 54 ps to a register leaf, and three with no leaf within half their distance stay on trunks at 55.0 to 64.4 ps at SS (under 60 ps at TT). The clock stage itself is not mended, since that would redo the tree and the route (runs/release-1.4.rst).
 - Release 1.3's `--release`, `--record` and `make views-meco` were never finished.
-- A COMMAND held behind a response that the master takes on core edge 1 or 2 after `core_rst_n` falls (edge 1 samples it low, and the synchronizer's second flop takes the reset on edge 2) is served on the next `csr_clk` edge, when the slave already sees the reset, yet it is handed to the core and answered SLVERR one `csr_clk` edge after its serving edge. The core can capture it one core edge before its own reset; the initialization erases any effect, which the bench checks. The interface note's AXI bullets read as if such a command were refused at once, with its response from the serving edge, and never reached the core. The bench prints these takes without judging their response edge, and the RTL and the note were left as they are (runs/release-1.4.rst, Mutants of the overtaken flag).
 - The SDC views of release 1.2 fail the project's own check, against its bar of 1.0 ps: `vlt` by 1.047 ps, `vlt_eco` by 1.388 ps; check_views.py passes on all 11 views of each (runs/release-1.2.rst, Release steps of release 1.2). Release 1.4's `vlt` views pass both checks (worst 0.512 ps). Its `vlt_eco` views miss by 6.527 ps at FF (216 of the func_FF ports, 218 of shift_FF, all on `csr_clk`; SS passes): one SDC names one reference register for each clock at both corners, and no `csr_clk` register of the ECO lies within 1 ps of the flow's reference at both SS and FF (the nearest, staging_data[15]_reg, within 6.526 ps) (runs/release-1.4.rst, Release steps).
 - Setup at SS is limited by the command-index fan-out through two buffer levels of about 20 loads each (runs/release-1.2.rst, Fifth release run; `clock_tree:setup_margin`).
 - The macros lead the `core_clk` register mean by 36.6 to 86.0 ps at SS, against a planned 60 ps (runs/release-1.1-r2.rst, Figures of vlt).
@@ -95,8 +94,8 @@ release-1.1-r2, release-1.2's fifth release run and release-1.4, whose
 - Three hand-made mutants of the slave's `write_overtaken` flop survived the bench: two are proved equivalent by `make formal`, and the third, which answered an overtaken command a csr_clk edge late, is killed by a bench case that takes the held response on a chosen core edge after the reset begins (runs/release-1.4.rst, Mutants of the overtaken flag).
 - Release 1.4's `vlt_eco` is signed off: the ECO's last stage (left markers, scripts/eco.mk) routed `_30839_` again alone and cleared the M2 corner-spacing marker that the held rounds left, and `--record` renewed the ECO's rows (runs/release-1.4.rst, The ECO's last marker).
 - The spare check's rule for a spare flop's clock fails on a bad case with the clock on a data net (`spare_clock_data`, in `make test-check-spares`).
-- A `COMMAND` accepted before a core reset and held behind an untaken response is answered SLVERR without reaching the core (rtl/vlt_csr.sv), with bench cases in the `core_reset` run that fail on the old slave; release 1.4's `vlt` and `vlt_eco` carry it and are signed off.
-- Interface and integration notes state the edges of the csr reset's responses, of READY after a core reset, of service, responses and parity counts, the register map's open fields, and the skew between the clock pins that the signed-off timing covers.
+- A `COMMAND` accepted before a core reset and held behind an untaken response past the first `csr_clk` edge on which the slave sees the reset is answered SLVERR without reaching the core (rtl/vlt_csr.sv), with bench cases in the `core_reset` run that fail on the old slave; release 1.4's `vlt` and `vlt_eco` carry it and are signed off.
+- Interface and integration notes state the edges of the csr reset's responses, of READY after a core reset, of the response to a command met by a core reset (review finding D2), of service, responses and parity counts, the register map's open fields, and the skew between the clock pins that the signed-off timing covers.
 - Specification, interface and integration notes (doc/), with the review table giving a test or run for each serious finding (doc/design_review.rst).
 - RTL of releases 1.0 to 1.2 frozen at commit 8177146; release 1.4's RTL on main, with the reserved VID rule (the interface note, Drop) and the slave's answer to a command held across a core reset (the interface note, Core reset alone).
 - Reference model and self-checking bench; coverage 99.7% of lines and 99.5% of branches, no exclusion; the one surviving mutant proved equivalent by `make formal`. The bench's power-up fault is mended, with a late synchronizer as its negative case in CI; signoff/pending holds no bench fault.
