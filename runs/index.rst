@@ -384,6 +384,11 @@ history.rst.
 CI on a clean clone
 -------------------
 
+``.ci/run`` on a fresh clone of commit 2778a71 (the notes of issue 33,
+documents only) with an empty HOME and the locked limits beside it passed all
+twelve steps (``ci: 12 passed, 0 failed``) in 12 minutes, 06:44 to 06:56 on
+2026-12-25.
+
 ``.ci/run`` on a fresh clone of commit e8e4fc3 with an empty HOME and the
 locked limits beside it passed all twelve steps (``ci: 12 passed, 0
 failed``) in 16 minutes, 05:46 to 06:02 on 2026-12-25; the spares step

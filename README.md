@@ -86,7 +86,7 @@ release-1.1-r2, release-1.2's fifth release run and release-1.4, whose
 - Latest-leaf-first stitching (`SCAN_BY_LATENCY=1`) failed sign-off in run release-1.2-c1, causes not analysed; leaf-per-chain stitching (`SCAN_BY_LEAF=1`) was never routed (runs/history.rst).
 - The worst clock slew at global route moves between runs on one tree, not looked into (runs/clock-trees.rst, Attempt t12).
 - Why release 1.1's `--record` renewed four `vlt` rows in their last digits was not looked into (runs/release-1.1-r2.rst, Verdicts).
-- `.ci/run` passed on a fresh clone of commit e8e4fc3 with an empty HOME and the locked limits beside it (`ci: 12 passed, 0 failed`, 16 min), the spare check's four bad cases among its steps; later commits change only documents and run records (runs/index.rst, CI on a clean clone).
+- `.ci/run` passed on a fresh clone of commit 2778a71 with an empty HOME and the locked limits beside it (`ci: 12 passed, 0 failed`, 12 min), the spare check's four bad cases among its steps; later commits change only documents and run records (runs/index.rst, CI on a clean clone).
 
 ### Closed
 
